@@ -1088,6 +1088,6 @@ flow give the figures in the following table.
 The floorplan stage replaces the synthesis buffers and adds one tie cell for
 each tied pin, and placement adds the repair buffers. The measured counts lie
 within the range of the planned size, so the planned 30,000 instances stand.
-The requirements give about 30,000 instances. The sign-off limits set the
-planned size at 60,000 cells, and the synthesized netlist may have at most
-1.5 times that.
+The requirements give about 30,000 instances. The sign-off limits set a
+ceiling of 60,000 cells, twice that estimate, and the synthesized netlist may
+have at most 1.5 times the ceiling.

@@ -90,8 +90,8 @@ Every miss of the sign-off command and of the own checks stands in
   in the collector's idle term) and `crake_lane.sv` line 109 (`valid_in` in the
   target read enable). A simulation probe found no input for which either
   changes an output. They stay listed as weaknesses of the bench.
-- The sign-off limits file sets the planned size to 60,000 cells, while the
-  requirements give about 30,000 instances. The measured count is within both.
+- The sign-off limits set a ceiling of 60,000 cells, twice the requirements'
+  estimate of about 30,000 instances. The measured count is within the ceiling.
 - 5,221 of the cells are tie cells on the reset pins of flip-flops without a
   reset, since the kit has no scan flip-flop without a reset pin.
 - The Liberty models of `make views` carry no derate and only the late
