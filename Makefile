@@ -179,7 +179,7 @@ own-checks: final
 	TRUNK_DB=$(FINAL)/crake_dth.odb TRUNK_RULE=CRAKE_CLOCK_TRUNK \
 	    TRUNK_REPORT=$(REPORTS)/trunk_report.txt $(OPENROAD) scripts/trunk_report.tcl || rc=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/crake_dth.gds || rc=1; \
-	ANTENNA_DIR=$(WORK)/antenna scripts/strict_antenna.sh $(FINAL)/crake_dth.gds || rc=1; \
+	ANTENNA_DIR=$(WORK)/antenna scripts/kit_antenna.sh $(FINAL)/crake_dth.gds || rc=1; \
 	scripts/four_state_sim.sh rtl || rc=1; \
 	scripts/scan_shift_sim.sh $(FINAL)/crake_dth.v $(FINAL)/crake_dth_scan_chains.txt || rc=1; \
 	exit $$rc

@@ -108,3 +108,33 @@ only a higher metal joins no longer counts as a diode on the lower metals, runs 
 GDS with KLayout and fails on any marker over 1.1 times its rule's limit, or on any marker
 without a ratio. On the trial GDS it took 591 s on two threads and passed with 16 markers at a
 ratio of 200.2.
+
+Kit antenna deck
+----------------
+
+The strict copy of the deck (checks 9 and 10) accepted ratios up to 1.1 times the rule, a limit
+of the project's own making, so ``scripts/kit_antenna.sh`` replaced it. It runs the kit's
+``antenna.drc`` as installed, from its own folder, on the final GDS, reads every category of the
+report and passes on no marker at all. It stands in for the SRAM inputs, whose LEF carries no
+antenna area, so that ``check_antennas`` and sign-off's antenna check cannot see a gate behind
+them.
+
+====  ==========================================  =======================================  ====
+No.   Bad input                                   Stopped by                               Exit
+====  ==========================================  =======================================  ====
+13    release-36's GDS (10 nets over the rule at  ``kit_antenna.sh``, 10 markers on 2      1
+      sign-off)                                   nets, ratio 226.8 on Metal3
+14    a missing GDS, and a report with no         missing file, 31 categories missing     1
+      categories
+====  ==========================================  =======================================  ====
+
+The tools' lines::
+
+    13   Ant.b_Metal3          2 markers, first at (898.29, 1252.19), ratio 226.8
+         ...
+       kit_antenna: FAIL 10 markers in 31 categories
+    14 kit_antenna: FAIL no_such.gds is missing or empty
+       kit_antenna: FAIL report lacks 31 categories: Ant.a Ant.b_Metal1 ...
+
+The run on release-36's GDS took 427 s on three threads.
+
