@@ -100,6 +100,26 @@ module crake_lane
   assign slot_out  = below_slot;
 
   // ---------------------------------------------------------------------------
+  // Share copy
+  // ---------------------------------------------------------------------------
+
+  // The share enters the quantizer loop, so each lane keeps a copy next to its
+  // loop instead of a wire from the configuration register. The settings
+  // change only while every lane is empty, and the copy follows one clock
+  // later, before a pair can reach the base stage.
+  crake_share_t lane_share;
+
+  always_ff @(posedge clk) begin
+    lane_share <= share;
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && busy) begin
+      assert (share == lane_share);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Target read
   // ---------------------------------------------------------------------------
 
@@ -167,8 +187,8 @@ module crake_lane
   crake_base_t odd_base;
 
   always_ff @(posedge lane_clk) begin
-    even_base <= base_of(word[15:0], above.even, first_subframe, threshold, share);
-    odd_base  <= base_of(word[31:16], above.odd, first_subframe, threshold, share);
+    even_base <= base_of(word[15:0], above.even, first_subframe, threshold, lane_share);
+    odd_base  <= base_of(word[31:16], above.odd, first_subframe, threshold, lane_share);
   end
 
   // ---------------------------------------------------------------------------
@@ -180,7 +200,7 @@ module crake_lane
 
   crake_quantizer_pair u_quantizer (
     .clk            (lane_clk),
-    .share          (share),
+    .share          (lane_share),
     .next_first_col (data_slot.first_col),
     .even_base      (even_base),
     .odd_base       (odd_base),
