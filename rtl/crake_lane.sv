@@ -224,69 +224,48 @@ module crake_lane
   // 5q + floor(5m/16) below, 3q + floor(3m/16) below-left and q + g(m)
   // below-right, where g(m) = m - floor(7m/16) - floor(3m/16) - floor(5m/16)
   // takes the rounding remainder, so the four parts add up to d.
-  //
-  // The pixel is resolved in this cycle, so q = h - 2*residue (h = error >>> 4)
-  // is not formed on its own. Each register takes one sum of h, the residue
-  // and the rounding terms, which synthesis builds as one adder tree.
-  typedef logic signed [ABOVE_WIDTH-1:0] part_t;
+  typedef struct packed {
+    logic signed [ABOVE_WIDTH-1:0] below;
+    logic signed [ABOVE_WIDTH-1:0] below_left;
+    logic signed [ABOVE_WIDTH-1:0] below_right;
+  } parts_t;
 
-  function automatic part_t high_of(input logic [SUM_WIDTH-1:0] error);
-    return {{3{error[SUM_WIDTH-1]}}, error[SUM_WIDTH-1:4]};
-  endfunction
-
-  function automatic part_t twice_of(input logic [5:0] residue);
-    return {{6{residue[5]}}, residue, 1'b0};
-  endfunction
-
-  function automatic part_t fifth_of(input logic [3:0] low);
-    return part_t'((8'd5 * {4'b0000, low}) >> 4);
-  endfunction
-
-  function automatic part_t third_of(input logic [3:0] low);
-    return part_t'((8'd3 * {4'b0000, low}) >> 4);
-  endfunction
-
-  function automatic part_t rest_of(input logic [3:0] low);
-    logic [7:0] remainder;
-    logic [2:0] rest;
-    remainder = {4'b0000, low};
+  function automatic parts_t split(input logic [SUM_WIDTH-1:0] error, input logic [5:0] residue);
+    logic signed [ABOVE_WIDTH-1:0] quotient;
+    logic [7:0]                    remainder;
+    logic [2:0]                    fifth;
+    logic [2:0]                    third;
+    logic [2:0]                    rest;
+    parts_t                        result;
+    quotient  = {{3{error[SUM_WIDTH-1]}}, error[SUM_WIDTH-1:4]} - {{6{residue[5]}}, residue, 1'b0};
+    remainder = {4'b0000, error[3:0]};
+    fifth     = 3'((8'd5 * remainder) >> 4);
+    third     = 3'((8'd3 * remainder) >> 4);
     rest      = 3'(remainder - ((8'd7 * remainder) >> 4) - ((8'd3 * remainder) >> 4) - ((8'd5 * remainder) >> 4));
-    return part_t'(rest);
+    result.below       = (quotient <<< 2) + quotient + {10'd0, fifth};
+    result.below_left  = (quotient <<< 1) + quotient + {10'd0, third};
+    result.below_right = quotient + {10'd0, rest};
+    return result;
   endfunction
-
-  part_t even_high;
-  part_t even_twice;
-  part_t odd_high;
-  part_t odd_twice;
-  part_t next_high;
-  part_t next_twice;
-  part_t next_third;
-  logic  next_kept;
-
-  assign even_high  = high_of(even_pixel.error);
-  assign even_twice = twice_of(even_pixel.residue);
-  assign odd_high   = high_of(odd_pixel.error);
-  assign odd_twice  = twice_of(odd_pixel.residue);
 
   // The odd sum of a pair still lacks the below-left part of the next pair,
   // which is added one advance later unless the next pair starts a new row.
-  assign next_kept  = pixel_valid & ~pixel_slot.first_col;
-  assign next_high  = next_kept ? even_high : '0;
-  assign next_twice = next_kept ? even_twice : '0;
-  assign next_third = next_kept ? third_of(even_pixel.error[3:0]) : '0;
+  parts_t                        even_parts;
+  parts_t                        odd_parts;
+  logic signed [ABOVE_WIDTH-1:0] even_sum;
+  logic signed [ABOVE_WIDTH-1:0] odd_partial;
+  logic signed [ABOVE_WIDTH-1:0] right_carry;
+  logic signed [ABOVE_WIDTH-1:0] next_left;
 
-  part_t even_sum;
-  part_t odd_partial;
-  part_t right_carry;
+  assign even_parts = split(even_pixel.error, even_pixel.residue);
+  assign odd_parts  = split(odd_pixel.error, odd_pixel.residue);
+  assign next_left  = (pixel_valid && !pixel_slot.first_col) ? even_parts.below_left : '0;
 
   always_ff @(posedge lane_clk) begin
-    even_sum       <= part_t'(5) * even_high - part_t'(5) * even_twice + fifth_of(even_pixel.error[3:0])
-                    + part_t'(3) * odd_high - part_t'(3) * odd_twice + third_of(odd_pixel.error[3:0])
-                    + (pixel_slot.first_col ? '0 : right_carry);
-    odd_partial    <= part_t'(5) * odd_high - part_t'(5) * odd_twice + fifth_of(odd_pixel.error[3:0])
-                    + even_high - even_twice + rest_of(even_pixel.error[3:0]);
-    right_carry    <= odd_high - odd_twice + rest_of(odd_pixel.error[3:0]);
-    above_out.odd  <= odd_partial + part_t'(3) * next_high - part_t'(3) * next_twice + next_third;
+    even_sum       <= even_parts.below + odd_parts.below_left + (pixel_slot.first_col ? '0 : right_carry);
+    odd_partial    <= odd_parts.below + even_parts.below_right;
+    right_carry    <= odd_parts.below_right;
+    above_out.odd  <= odd_partial + next_left;
     above_out.even <= even_sum;
   end
 
