@@ -224,63 +224,48 @@ module crake_lane
   // 5q + floor(5m/16) below, 3q + floor(3m/16) below-left and q + g(m)
   // below-right, where g(m) = m - floor(7m/16) - floor(3m/16) - floor(5m/16)
   // takes the rounding remainder, so the four parts add up to d.
-  typedef logic signed [ABOVE_WIDTH-1:0] part_t;
+  typedef struct packed {
+    logic signed [ABOVE_WIDTH-1:0] below;
+    logic signed [ABOVE_WIDTH-1:0] below_left;
+    logic signed [ABOVE_WIDTH-1:0] below_right;
+  } parts_t;
 
-  function automatic part_t quotient_of(input logic [SUM_WIDTH-1:0] error, input logic [5:0] residue);
-    return {{3{error[SUM_WIDTH-1]}}, error[SUM_WIDTH-1:4]} - {{6{residue[5]}}, residue, 1'b0};
-  endfunction
-
-  function automatic part_t below_of(input logic [SUM_WIDTH-1:0] error, input logic [5:0] residue);
-    part_t      quotient;
-    logic [7:0] remainder;
-    logic [2:0] fifth;
-    quotient  = quotient_of(error, residue);
+  function automatic parts_t split(input logic [SUM_WIDTH-1:0] error, input logic [5:0] residue);
+    logic signed [ABOVE_WIDTH-1:0] quotient;
+    logic [7:0]                    remainder;
+    logic [2:0]                    fifth;
+    logic [2:0]                    third;
+    logic [2:0]                    rest;
+    parts_t                        result;
+    quotient  = {{3{error[SUM_WIDTH-1]}}, error[SUM_WIDTH-1:4]} - {{6{residue[5]}}, residue, 1'b0};
     remainder = {4'b0000, error[3:0]};
     fifth     = 3'((8'd5 * remainder) >> 4);
-    return (quotient <<< 2) + quotient + {10'd0, fifth};
-  endfunction
-
-  function automatic part_t below_left_of(input logic [SUM_WIDTH-1:0] error, input logic [5:0] residue);
-    part_t      quotient;
-    logic [7:0] remainder;
-    logic [2:0] third;
-    quotient  = quotient_of(error, residue);
-    remainder = {4'b0000, error[3:0]};
     third     = 3'((8'd3 * remainder) >> 4);
-    return (quotient <<< 1) + quotient + {10'd0, third};
-  endfunction
-
-  function automatic part_t below_right_of(input logic [SUM_WIDTH-1:0] error, input logic [5:0] residue);
-    part_t      quotient;
-    logic [7:0] remainder;
-    logic [2:0] rest;
-    quotient  = quotient_of(error, residue);
-    remainder = {4'b0000, error[3:0]};
     rest      = 3'(remainder - ((8'd7 * remainder) >> 4) - ((8'd3 * remainder) >> 4) - ((8'd5 * remainder) >> 4));
-    return quotient + {10'd0, rest};
+    result.below       = (quotient <<< 2) + quotient + {10'd0, fifth};
+    result.below_left  = (quotient <<< 1) + quotient + {10'd0, third};
+    result.below_right = quotient + {10'd0, rest};
+    return result;
   endfunction
 
   // The odd sum of a pair still lacks the below-left part of the next pair,
   // which is added one advance later unless the next pair starts a new row.
-  // The pixel is resolved in this cycle, so that part is cleared at its
-  // inputs, which leaves it and the odd sum one adder tree.
-  logic                 next_kept;
-  logic [SUM_WIDTH-1:0] next_error;
-  logic [5:0]           next_residue;
-  part_t                even_sum;
-  part_t                odd_partial;
-  part_t                right_carry;
+  parts_t                        even_parts;
+  parts_t                        odd_parts;
+  logic signed [ABOVE_WIDTH-1:0] even_sum;
+  logic signed [ABOVE_WIDTH-1:0] odd_partial;
+  logic signed [ABOVE_WIDTH-1:0] right_carry;
+  logic signed [ABOVE_WIDTH-1:0] next_left;
 
-  assign next_kept    = pixel_valid & ~pixel_slot.first_col;
-  assign next_error   = next_kept ? even_pixel.error : '0;
-  assign next_residue = next_kept ? even_pixel.residue : '0;
+  assign even_parts = split(even_pixel.error, even_pixel.residue);
+  assign odd_parts  = split(odd_pixel.error, odd_pixel.residue);
+  assign next_left  = (pixel_valid && !pixel_slot.first_col) ? even_parts.below_left : '0;
 
   always_ff @(posedge lane_clk) begin
-    even_sum       <= below_of(even_pixel.error, even_pixel.residue) + below_left_of(odd_pixel.error, odd_pixel.residue)
-                    + (pixel_slot.first_col ? '0 : right_carry);
-    odd_partial    <= below_of(odd_pixel.error, odd_pixel.residue) + below_right_of(even_pixel.error, even_pixel.residue);
-    right_carry    <= below_right_of(odd_pixel.error, odd_pixel.residue);
-    above_out.odd  <= odd_partial + below_left_of(next_error, next_residue);
+    even_sum       <= even_parts.below + odd_parts.below_left + (pixel_slot.first_col ? '0 : right_carry);
+    odd_partial    <= odd_parts.below + even_parts.below_right;
+    right_carry    <= odd_parts.below_right;
+    above_out.odd  <= odd_partial + next_left;
     above_out.even <= even_sum;
   end
 

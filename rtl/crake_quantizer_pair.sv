@@ -271,6 +271,8 @@ module crake_quantizer_pair
   typedef struct packed {
     logic       decision;
     redundant_t total;
+    low_sum_t   low_off;
+    low_sum_t   low_on;
     logic       low_limited;
     logic       high_limited;
     forms_t     forms_off;
@@ -308,6 +310,8 @@ module crake_quantizer_pair
     result.forms_on     = forms_of(upper, low_on, 1'b1);
     result.weights_off  = weights_of(mode, low_limited);
     result.weights_on   = weights_of(mode, high_limited);
+    result.low_off      = low_off;
+    result.low_on       = low_on;
     result.low_limited  = low_limited;
     result.high_limited = high_limited;
     return result;
@@ -406,36 +410,21 @@ module crake_quantizer_pair
   // Registers
   // ---------------------------------------------------------------------------
 
-  // Only the loop values of both pixels are registered: the sum, the decision
-  // and the limit checks. Error and residue are resolved from these registers
-  // in the next cycle, so the loop nets drive no output logic.
-  typedef struct packed {
-    logic                  decision;
-    logic                  low_limited;
-    logic                  high_limited;
-    logic [SUM_WIDTH-1:0]  sum;
-    logic [SUM_WIDTH-1:0]  carry;
-  } raw_t;
-
-  function automatic crake_pixel_t resolve_raw(input raw_t raw, input crake_share_t mode);
-    redundant_t total;
-    logic       limited;
-    total.sum   = tree_t'(raw.sum);
-    total.carry = tree_t'(raw.carry);
-    limited     = raw.decision ? raw.high_limited : raw.low_limited;
-    return resolve(total, low_sums(total, raw.decision), limited, raw.decision, mode);
-  endfunction
-
-  raw_t even_raw;
-  raw_t odd_raw;
+  // The odd pixel is registered for both of its decisions and selected after
+  // the register, so its decision loads only the loop state in time.
+  crake_pixel_t odd_off;
+  crake_pixel_t odd_on;
+  logic         odd_decision;
 
   always_ff @(posedge clk) begin
-    left     <= next_left;
-    even_raw <= {even.decision, even.low_limited, even.high_limited, even.total.sum[SUM_WIDTH-1:0], even.total.carry[SUM_WIDTH-1:0]};
-    odd_raw  <= {odd.decision, odd.low_limited, odd.high_limited, odd.total.sum[SUM_WIDTH-1:0], odd.total.carry[SUM_WIDTH-1:0]};
+    left         <= next_left;
+    even_pixel   <= even.decision ? resolve(even.total, even.low_on, even.high_limited, 1'b1, share)
+                                  : resolve(even.total, even.low_off, even.low_limited, 1'b0, share);
+    odd_off      <= resolve(odd.total, odd.low_off, odd.low_limited, 1'b0, share);
+    odd_on       <= resolve(odd.total, odd.low_on, odd.high_limited, 1'b1, share);
+    odd_decision <= odd.decision;
   end
 
-  assign even_pixel = resolve_raw(even_raw, share);
-  assign odd_pixel  = resolve_raw(odd_raw, share);
+  assign odd_pixel = odd_decision ? odd_on : odd_off;
 
 endmodule
