@@ -218,7 +218,10 @@ pixel resolves only a 7-bit adder on its low bits. A residue held at its limit
 uses the (4, 7) form with tables of its own, and share 0 at a limit gives a
 constant left error. The next left error is formed for both decisions, and
 the share, the limit checks, the decision and the column-0 clear select it
-with one-hot and-or terms.
+with one-hot and-or terms. The share comes from a registered copy in each
+lane, which follows the configuration one clock later. The settings change
+only while every lane is empty, and a lane assertion checks that the copy
+equals the setting whenever the lane holds a pair.
 
 The even decision settles before the left error that it selects, so the odd
 pixel is computed once from the selected left error, with no speculation on
@@ -845,31 +848,37 @@ output of a scan flip-flop (about 0.48 ns at a clock slew of 0.2 ns, 0.53 ns
 with the late derate) and a setup of 0.35 ns. Each quantization has about
 3.67 ns.
 
-The measured slack of the loop is given in the following table. The first two
-rows come from the quantizer pair synthesized alone and timed at the slow
-corner with the derates and no wire load, as recorded in the run record
-"Quantizer pair synthesized alone". The last row comes from the full design
-after the placement stage of the project flow, with the ABC area script.
+The measured slack of the loop is given in the following table. The pair
+alone is synthesized with the project's synthesis settings (ABC area script),
+every flip-flop taken as a scan flip-flop, and timed at the slow corner with
+the derates and no wire load, as recorded in the run records "Quantizer pair
+synthesized alone" and "Quantizer loop revision". The placed figures come
+from the placement stage of the project flow (ideal clocks).
 
 +------------------------------------------+--------------------------------+------------------------+
 | Run                                      | Timing                         | Slack                  |
 +==========================================+================================+========================+
-| Quantizer pair alone, ABC area script    | Slow corner, derates, no wires | +1.517 ns              |
+| Quantizer pair alone, ABC area script    | Slow corner, derates, no wires | +1.137 ns (loop),      |
+|                                          |                                | +1.036 ns (worst)      |
 +------------------------------------------+--------------------------------+------------------------+
-| Quantizer pair alone, ABC speed script   | Slow corner, derates, no wires | +0.927 ns              |
+| Full design after placement (place-25)   | Slow corner, derates, placed   | -0.342 ns (WNS on clk) |
 +------------------------------------------+--------------------------------+------------------------+
-| Full design after placement              | Slow corner, derates, placed   | -0.485 ns (WNS on clk) |
+| Full design after placement, lane share  | Slow corner, derates, placed   | -0.464 ns (WNS on clk) |
+| copy (qloop-5)                           |                                |                        |
 +------------------------------------------+--------------------------------+------------------------+
-| Full design, routed, at sign-off         | Slow corner, derates, sign-off | -0.688 ns (WNS on clk) |
+| Full design at sign-off (release-36)     | Slow corner, derates, sign-off | -0.921 ns (WNS on clk) |
 |                                          | extraction                     |                        |
 +------------------------------------------+--------------------------------+------------------------+
 
-All 136 failing endpoints of the placed run are in the quantizers, 116 of them
-loop registers and 20 output registers of the odd pixel. At sign-off (run
-full-33) the 163 failing endpoints are all in the quantizers as well. Each
-quantizer holds about 4,600 cells and 46,000 um2, and its loop nets carry 10 to
-75 fF, so the wires take the margin that the loop has before placement. The
-loop does not fit its budget in the routed layout.
+The worst path of the pair alone holds 46 cells, 35 of them logic levels,
+and arrives at 6.71 ns against 7.85 ns required. Each quantizer holds about
+3,500 cells and 35,500 um2 after synthesis, and its loop nets carry 10 to
+75 fF once placed, so the wires and the placer's buffers take the margin
+that the loop has alone. In qloop-5 the worst placed path has 12 placer
+buffers, and 104 of the 136 failing endpoints are loop registers, the rest
+odd-pixel output registers. Three placements with the same quantizer RTL
+read -0.342, -0.498 and -0.464 ns. The loop does not fit its budget in the
+placed or the routed layout.
 
 12.7 Lane handoff and line-error path
 -------------------------------------
