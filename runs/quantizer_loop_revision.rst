@@ -43,6 +43,8 @@ repository), the assertion fired in the bench's configuration run, so it is seen
 Placed, the configuration paths no longer reach the loop. In place-25 the worst path from
 ``u_cfg/active`` ended on a loop register at +0.47 ns. In qloop-5 the worst such path ends on a
 base register at +0.81 ns, and the worst path from a lane's copy into its loop is at +0.62 ns.
+The placer puts each copy between the configuration register and its loads, 130 to 370 um from
+the centre of its loop's registers, since its loads include the base stage.
 
 Tried and rejected
 ------------------
