@@ -74,11 +74,15 @@ Duplicated loop register
     A second copy of ``left`` fed the decision and limit trees. A keep attribute on the variable
     did not stop Yosys from merging the two registers (266 flip-flops). A keep attribute on each
     ``always_ff`` statement did, since read_slang puts it on the flip-flop cell (307 flip-flops
-    in the synthesized netlist). Alone, the loop slack moved from +1.317 to +1.435 ns, which is
-    within ABC's own spread. The copy costs about 2,500 um2 a lane. The outline is derived from
-    the cell area in steps of one row, and the cell area with scan may grow by no more than about
-    3,500 um2 (up to 453,536 um2) or shrink by no more than about 5,800 um2 before the outline
-    changes, so the copy was not placed.
+    in the synthesized netlist). Alone, the loop slack moved from +1.317 to +1.435 ns on the form
+    above and from +1.137 to +1.273 ns on the final form, which is within ABC's own spread. The
+    copy costs about 3,200 um2 a lane. The outline is derived from the cell area in steps of one
+    row, and the cell area with scan may grow by no more than about 3,500 um2 (up to 453,536 um2)
+    or shrink by no more than about 5,800 um2 before the outline changes. Placed on the final
+    form as an experiment (qloop-6, copies of the RTL outside the repository), the cell area with
+    scan rose to 465,834 um2 and the outline to 2540.16 x 1270.08 um, and clk WNS fell to
+    -1.058 ns on 272 endpoints, all in the quantizers. Each next left error bit then drives two
+    registers that the placer pulls apart.
 
 Limit checks taken from the sum tree
     The low and high limits were compared on the pixel sum with a constant offset, which drops two
@@ -107,6 +111,7 @@ the launching flip-flop, and levels leave out flip-flops, buffers and inverters.
 Pair alone                             Cells   Levels  Area um2    Loop slack   Worst slack
 =====================================  ======  ======  ==========  ===========  ===========
 Before and final (pair unchanged)      46      35      35,412      +1.137       +1.036
+Final with a duplicated loop register  55      41      38,588      +1.273       +1.273
 Pixel values resolved later            47      35      35,475      +1.317       +1.317
 Same with a duplicated loop register   51      37      37,968      +1.435       +1.435
 Same with limits from the sum tree     62      45      31,738      +0.022       +0.022
@@ -115,7 +120,8 @@ Same with limits from the sum tree     62      45      31,738      +0.022       
 In the placed block each quantizer has about 35,500 um2 and each lane without its quantizer
 about 28,600 um2 (module areas after synthesis, both before and after). The block figures come
 from the project flow through placement, with the placed report at the slow corner with the
-derates and ideal clocks. The outline is 2525.28 x 1262.52 um in every run but qloop-2.
+derates and ideal clocks. The outline is 2525.28 x 1262.52 um in every run but qloop-2 and
+qloop-6.
 
 =========  ===========================  ========  =========  ========  =======  ==========
 Run        RTL                          WNS ns    TNS ns     Failing   Cells    Area um2
@@ -126,6 +132,7 @@ qloop-2    one tree per below sum       -0.787    -43.775    144       41,401   
 qloop-3    next part cleared at inputs  -0.604    -13.929    122       38,745   528,883
 qloop-4    share copy alone             -0.498    -12.931    126       37,852   522,431
 qloop-5    final, commit b3ce694        -0.464    -12.407    136       37,816   522,328
+qloop-6    final with duplicated loop   -1.058    -97.270    272       38,827   540,056
 =========  ===========================  ========  =========  ========  =======  ==========
 
 The failing endpoints split as follows: place-25, 95 loop registers and 7 odd-pixel output
