@@ -103,10 +103,10 @@ module crake_lane
   // Share copy
   // ---------------------------------------------------------------------------
 
-  // The share enters the quantizer loop, so each lane keeps a copy next to its
-  // loop instead of a wire from the configuration register. The settings
-  // change only while every lane is empty, and the copy follows one clock
-  // later, before a pair can reach the base stage.
+  // The share enters the quantizer loop, so each lane keeps a copy of its own
+  // instead of a wire across the block from the configuration register. The
+  // settings change only while every lane is empty, and the copy follows one
+  // clock later, before a pair can reach the base stage.
   crake_share_t lane_share;
 
   always_ff @(posedge clk) begin

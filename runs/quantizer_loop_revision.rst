@@ -8,8 +8,8 @@ select of the next left error) and into the output logic. The loop nets (sum, lo
 checks, decision) also drove the resolve logic of both pixels in the same clock. Placement of the
 same RTL (place-25) read -0.342 ns, all on loop registers.
 
-Four changes to the RTL were tried against this, each measured on the pair alone and on the
-placed block. Only the lane copy of the share is kept.
+Six changes to the RTL were tried against this, each measured on the pair alone or on the
+placed block or both. Only the lane copy of the share is kept.
 
 Cause
 -----
