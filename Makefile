@@ -152,19 +152,37 @@ final: eco
 # =============================================================================
 .PHONY: views
 
-VIEWS := $(FINAL)/views
+VIEWS  := $(FINAL)/views
+MODELS := func_slow func_typ func_fast shift_slow shift_typ shift_fast
+
+SPEF_slow := $(FINAL)/crake_dth_slow.spef
+SPEF_typ  := $(FINAL)/crake_dth.spef
+SPEF_fast := $(FINAL)/crake_dth_fast.spef
+
+# Each view's last file, and its inputs beside the script and the database
+VIEW_OUTPUT_lef       := crake_dth.lef
+VIEW_OUTPUT_files     := crake_dth_fast.spef
+VIEW_OUTPUT_netlist   := crake_dth.cdl
+VIEW_OUTPUT_sdc_func  := crake_dth_func.sdc
+VIEW_OUTPUT_sdc_shift := crake_dth_shift.sdc
+VIEW_INPUTS_files     := $(FINAL)/crake_dth.gds $(FINAL)/crake_dth_scan_chains.txt \
+                         $(SPEF_slow) $(SPEF_typ) $(SPEF_fast)
+VIEW_INPUTS_sdc_func  := $(SPEF_slow) $(SPEF_fast)
+VIEW_INPUTS_sdc_shift := $(SPEF_slow) $(SPEF_fast)
+$(foreach model,$(MODELS),\
+    $(eval VIEW_OUTPUT_$(model) := crake_dth_$(model)_min.lib)\
+    $(eval VIEW_INPUTS_$(model) := $(SPEF_$(lastword $(subst _, ,$(model))))))
 
 # One session a view: with several corners loaded, the fast model takes the
-# slow corner's clock-to-output delays.
+# slow corner's clock-to-output delays. The loop's own make runs skip the
+# stages up to final, which this one has just brought up to date.
 views: final
-	$(call stage,7_views_lef,$(VIEWS)/crake_dth.lef,flow/views.tcl $(FLOW_TCL) $(FINAL)/crake_dth.odb,\
-	    env CRAKE_VIEW=lef $(OPENROAD) flow/views.tcl)
-	@for corner in slow typ fast; do \
-	    $(MAKE) --no-print-directory view-$$corner || exit 1; \
+	@for view in lef files netlist sdc_func sdc_shift $(MODELS); do \
+	    $(MAKE) --no-print-directory -o final view-$$view || exit 1; \
 	done
 
 view-%: final
-	$(call stage,7_views_$*,$(VIEWS)/crake_dth_$*.lib,flow/views.tcl $(FLOW_TCL) $(FINAL)/crake_dth.odb $(FINAL)/crake_dth.spef,\
+	$(call stage,7_views_$*,$(VIEWS)/$(VIEW_OUTPUT_$*),flow/views.tcl $(FLOW_TCL) $(FINAL)/crake_dth.odb $(VIEW_INPUTS_$*),\
 	    env CRAKE_VIEW=$* $(OPENROAD) flow/views.tcl)
 
 # The project's own checks on the final layout, each failing on its own
