@@ -113,37 +113,69 @@ is computed with the supply fed at exactly those crossings.
 10 Hand-off views
 =================
 
-The command ``make views`` builds the hand-off views from the routed database.
-They are given in the following table.
+The command ``make views`` builds the hand-off views from the final routed
+database into ``build/flow/final/views``. Each view is written in an OpenROAD
+session of its own, and each timing model in a session that holds one corner
+and reads that corner's own parasitics. ``make view-NAME`` rebuilds one view,
+where NAME is ``lef``, ``files``, ``netlist``, ``sdc_func``, ``sdc_shift`` or a
+mode and corner such as ``func_slow``. The views are given in the following
+table.
 
-+------------+------------------------------------------------------------------------+
-| View       | Content                                                                |
-+============+========================================================================+
-| GDS        | Layout of the routed block, streamed from the routed database          |
-+------------+------------------------------------------------------------------------+
-| LEF        | Abstract with the pins, obstructions and supply pins on TopMetal1      |
-+------------+------------------------------------------------------------------------+
-| Liberty    | Timing model for each of the corners slow_1p08V_125C, typ_1p20V_25C    |
-|            | and fast_1p32V_m40C, each written in a session with one corner, in     |
-|            | functional mode                                                        |
-+------------+------------------------------------------------------------------------+
-| Netlist    | Final gate-level Verilog, with the scan chains                         |
-+------------+------------------------------------------------------------------------+
-| SPEF       | Parasitics extracted from the routed layout with the kit's rules       |
-+------------+------------------------------------------------------------------------+
-| SDC        | Constraints of each mode (func and shift)                              |
-+------------+------------------------------------------------------------------------+
++-------------+------------------------------------+----------------------------------------------------+
+| View        | Files                              | Content                                            |
++=============+====================================+====================================================+
+| GDS         | crake_dth.gds                      | Layout of the routed block, as the final stage     |
+|             |                                    | streams it                                         |
++-------------+------------------------------------+----------------------------------------------------+
+| LEF         | crake_dth.lef                      | Abstract with the pins, the obstructions and the   |
+|             |                                    | supply pins on TopMetal1                           |
++-------------+------------------------------------+----------------------------------------------------+
+| Netlist     | crake_dth.v                        | Gate-level Verilog with the scan chains, without   |
+|             |                                    | fill cells                                         |
++-------------+------------------------------------+----------------------------------------------------+
+| Scan chains | crake_dth_scan_chains.txt          | Order of the flip-flops in each of the nine chains |
++-------------+------------------------------------+----------------------------------------------------+
+| LVS netlist | crake_dth.cdl, crake_dth_lvs.v     | Every cell, fill included, with its supply pins,   |
+|             |                                    | as CDL on the kit's cell and SRAM subcircuits and  |
+|             |                                    | as Verilog                                         |
++-------------+------------------------------------+----------------------------------------------------+
+| SPEF        | crake_dth_slow.spef,               | Extraction with the kit's rules, capacitance times |
+|             | crake_dth_typ.spef,                | 1.12 at slow and 0.88 at fast, nominal at typical  |
+|             | crake_dth_fast.spef                |                                                    |
++-------------+------------------------------------+----------------------------------------------------+
+| SDC         | crake_dth_func.sdc,                | Constraints of each mode, without derates          |
+|             | crake_dth_shift.sdc                |                                                    |
++-------------+------------------------------------+----------------------------------------------------+
+| Liberty     | crake_dth_MODE_CORNER_max.lib,     | Timing models of each mode (func, shift) at each   |
+|             | crake_dth_MODE_CORNER_min.lib      | corner (slow, typ, fast)                           |
++-------------+------------------------------------+----------------------------------------------------+
 
-The timing models have limits that the chip must allow for:
+The timing models of a corner come as a pair. Both hold the setup and hold of
+every input and the clock tree latency of each clock port
+(``min_clock_tree_path`` and ``max_clock_tree_path``). The max model holds the
+late clock-to-output delays and the min model the early ones, so the chip
+reads the max model for setup and the min model for hold (in OpenSTA,
+``read_liberty -corner CORNER -max`` and ``-min``). Every value carries the
+block's derates of its corner, as given in the Crake-DTH specification,
+section 15, so the chip must not derate the block's instance again.
 
-- The models carry no derate. The chip applies the block's late cell derate
-  of 1.113 and net derate of 1.05 at slow, and 5% at fast, to the block's arcs.
-- Each clock-to-output arc holds the late delay only, so hold at the chip read
-  from the fast model is slightly optimistic (about 30 ps on ``res_out_valid``
-  on the trial layout).
-- The models are written without the SDC's driving cells and output loads.
-  The chip's own drivers and loads apply.
-- The models cover functional mode. Scan ports have no arcs.
-- The SPEF comes from one extraction with the kit's nominal rules and is read
-  into every corner.
+The models are written without the SDC's driving cells, output loads and port
+budgets, and the chip's own apply. An output's delay table is indexed by the
+total capacitance on the port, which includes the block's own wire (the pin's
+capacitance in the model). The arcs assume a sharp edge at each port. Timed
+with the SDC's driver (``sg13g2_buf_4``) at every port, the models give
+clock-to-output delays up to 36 ps shorter than the block's own at slow and
+8 ps shorter at fast. Their setup slack at the inputs is within 17 ps of the
+block's at slow, and their hold slack at the inputs is up to 7 ps larger at
+fast, so the chip should keep that much hold margin at the block's inputs.
+The run record "Hand-off model check" gives these figures.
 
+The functional models give ``scan_en`` and ``test_mode`` no arcs, since
+functional mode holds them at 0, and ``scan_in`` none, since it is a false path
+there. The shift models time every port with both clocks at 25 MHz. In them
+``scan_en`` and ``test_mode`` are free, so their arcs give the setup and hold
+for the entry to shift and the exit from it.
+
+The SDC files hold the derates of no corner, because the chip sets derates by
+corner. Their port budgets count from a register clock pin inside the block
+(``-reference_pin``), so they serve to time the block flat inside the chip.
