@@ -116,39 +116,38 @@ is computed with the supply fed at exactly those crossings.
 The command ``make views`` builds the hand-off views from the final routed
 database into ``build/flow/final/views``. Each view is written in an OpenROAD
 session of its own, and each timing model in a session that holds one corner
-and reads that corner's own parasitics. ``make view-NAME`` rebuilds one view,
-where NAME is ``lef``, ``files``, ``netlist``, ``sdc_func``, ``sdc_shift`` or a
-mode and corner such as ``func_slow``. The views are given in the following
-table.
+and reads that corner's own parasitics. The views are given in the following
+table, with the target of ``make`` that rebuilds each one alone.
 
-+-------------+------------------------------------+----------------------------------------------------+
-| View        | Files                              | Content                                            |
-+=============+====================================+====================================================+
-| GDS         | crake_dth.gds                      | Layout of the routed block, as the final stage     |
-|             |                                    | streams it                                         |
-+-------------+------------------------------------+----------------------------------------------------+
-| LEF         | crake_dth.lef                      | Abstract with the pins, the obstructions and the   |
-|             |                                    | supply pins on TopMetal1                           |
-+-------------+------------------------------------+----------------------------------------------------+
-| Netlist     | crake_dth.v                        | Gate-level Verilog with the scan chains, without   |
-|             |                                    | fill cells                                         |
-+-------------+------------------------------------+----------------------------------------------------+
-| Scan chains | crake_dth_scan_chains.txt          | Order of the flip-flops in each of the nine chains |
-+-------------+------------------------------------+----------------------------------------------------+
-| LVS netlist | crake_dth.cdl, crake_dth_lvs.v     | Every cell, fill included, with its supply pins,   |
-|             |                                    | as CDL on the kit's cell and SRAM subcircuits and  |
-|             |                                    | as Verilog                                         |
-+-------------+------------------------------------+----------------------------------------------------+
-| SPEF        | crake_dth_slow.spef,               | Extraction with the kit's rules, capacitance times |
-|             | crake_dth_typ.spef,                | 1.12 at slow and 0.88 at fast, nominal at typical  |
-|             | crake_dth_fast.spef                |                                                    |
-+-------------+------------------------------------+----------------------------------------------------+
-| SDC         | crake_dth_func.sdc,                | Constraints of each mode, without derates          |
-|             | crake_dth_shift.sdc                |                                                    |
-+-------------+------------------------------------+----------------------------------------------------+
-| Liberty     | crake_dth_MODE_CORNER_max.lib,     | Timing models of each mode (func, shift) at each   |
-|             | crake_dth_MODE_CORNER_min.lib      | corner (slow, typ, fast)                           |
-+-------------+------------------------------------+----------------------------------------------------+
++-------------+---------------------------------+-------------------+------------------------------------------+
+| View        | Files                           | Target            | Content                                  |
++=============+=================================+===================+==========================================+
+| GDS         | crake_dth.gds                   | view-files        | Layout of the routed block, as the final |
+|             |                                 |                   | stage streams it                         |
++-------------+---------------------------------+-------------------+------------------------------------------+
+| LEF         | crake_dth.lef                   | view-lef          | Abstract with the pins, the obstructions |
+|             |                                 |                   | and the supply pins on TopMetal1         |
++-------------+---------------------------------+-------------------+------------------------------------------+
+| Netlist     | crake_dth.v                     | view-netlist      | Gate-level Verilog with the scan chains, |
+|             |                                 |                   | without fill cells                       |
++-------------+---------------------------------+-------------------+------------------------------------------+
+| Scan chains | crake_dth_scan_chains.txt       | view-files        | Order of the flip-flops in each of the   |
+|             |                                 |                   | nine chains                              |
++-------------+---------------------------------+-------------------+------------------------------------------+
+| LVS netlist | crake_dth.cdl, crake_dth_lvs.v  | view-netlist      | Every cell, fill included, with its      |
+|             |                                 |                   | supply pins, as CDL on the kit's cell    |
+|             |                                 |                   | and SRAM subcircuits and as Verilog      |
++-------------+---------------------------------+-------------------+------------------------------------------+
+| SPEF        | crake_dth_slow.spef,            | view-files        | Extraction with the kit's rules,         |
+|             | crake_dth_typ.spef,             |                   | capacitance times 1.12 at slow and 0.88  |
+|             | crake_dth_fast.spef             |                   | at fast, nominal at typical              |
++-------------+---------------------------------+-------------------+------------------------------------------+
+| SDC         | crake_dth_func.sdc,             | view-sdc_func,    | Constraints of each mode, without        |
+|             | crake_dth_shift.sdc             | view-sdc_shift    | derates                                  |
++-------------+---------------------------------+-------------------+------------------------------------------+
+| Liberty     | crake_dth_MODE_CORNER_max.lib,  | view-MODE_CORNER  | Timing models of each mode (func, shift) |
+|             | crake_dth_MODE_CORNER_min.lib   |                   | at each corner (slow, typ, fast)         |
++-------------+---------------------------------+-------------------+------------------------------------------+
 
 The timing models of a corner come as a pair. Both hold the setup and hold of
 every input and the clock tree latency of each clock port
