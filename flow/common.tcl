@@ -269,11 +269,29 @@ proc write_clock_figures {channel} {
     }
 }
 
+# Slew, capacitance and fanout misses. Antenna diodes count toward a net's
+# fanout in OpenSTA but not at sign-off, so a fanout miss counts only with
+# more loads than the limit besides the diodes.
 proc electrical_count {} {
     utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_check_types -max_slew -max_capacitance -violators
     set text [utl::teeStringEnd]
-    return [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]
+    set count [llength [regexp -all -inline -line {\(VIOLATED\)} $text]]
+    utl::teeStringBegin
+    report_check_types -max_fanout -violators
+    set text [utl::teeStringEnd]
+    foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+(\d+)\s+\d+\s+-?\d+ \(VIOLATED\)$} $text] {
+        set loads 0
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == input"] {
+            if {[get_property [get_cells -of_objects $load] ref_name] ne "sg13g2_antennanp"} {
+                incr loads
+            }
+        }
+        if {$loads > $limit} {
+            incr count
+        }
+    }
+    return $count
 }
 
 proc antenna_count {} {
@@ -310,6 +328,61 @@ proc routing_setup {} {
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
+}
+
+# Estimates from global route on, with each corner's capacitance scaled as
+# in extract_corners
+proc fitted_rc {} {
+    global layer_rc via_resistance extraction_scale
+    dict for {corner scale} $extraction_scale {
+        dict for {layer values} $layer_rc {
+            lassign $values resistance capacitance
+            set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * 1e-3}] \
+                -capacitance [expr {$capacitance * $scale * 1e-3}]
+        }
+        dict for {via resistance} $via_resistance {
+            set_layer_rc -corner $corner -via $via -resistance [expr {$resistance * 1e-3}]
+        }
+    }
+}
+
+# Worst slew at the SRAM inputs at slow, and the pins over the flow's own
+# limit, which lies below the macros' 0.595 ns
+proc sram_slews {} {
+    global sram_slew_limit
+    set macros [get_cells -filter "ref_name =~ RM_IHPSG13_2P*" *]
+    if {[llength $macros] != 9} {
+        error "sram_slews: [llength $macros] SRAM macros found, 9 expected"
+    }
+    set worst 0.0
+    set over {}
+    foreach pin [get_pins -of_objects $macros -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] in {A_CLK B_CLK}} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew > $sram_slew_limit} {
+            lappend over [get_full_name $pin]
+        }
+    }
+    return [list $worst $over]
+}
+
+# Antennas on the detailed routes: diodes, then the router again on what
+# changed, until check_antennas is clean or three rounds are spent. The fill
+# makes room for the diodes first.
+proc antenna_rounds {stage drc_report} {
+    set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    set antenna_nets [antenna_count]
+    for {set round 1} {$antenna_nets && $round <= 3} {incr round} {
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 -diode_only
+        filler_placement $fill_cells
+        global_connect
+        detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+        set antenna_nets [antenna_count]
+        puts "$stage: antenna round $round leaves $antenna_nets nets over the rule"
+    }
+    return $antenna_nets
 }
 
 # Signal nets with two or more pins and no wire

@@ -60,10 +60,13 @@ set cluster_diameter  50
 set buffer_distance   100
 set clock_wire_length 300
 
-# The SRAM read clock leads the registers that take B_DOUT. The write clock
-# has no read path behind it, so it is aligned with the registers that feed
-# A_DIN and A_ADDR, which keeps their hold repair to one delay cell.
-set read_lead_target  0.45
+# The SRAM read clock leads the registers that take B_DOUT by the planned
+# 0.3 ns. Routing made the chains in front of the read clock drivers up to
+# 0.22 ns slower than this stage's estimate (the line-error SRAM on
+# release-36, 11 chain buffers), so the target here is 0.6 ns. The write
+# clock has no read path behind it, so it is aligned with the registers that
+# feed A_DIN and A_ADDR, which keeps their hold repair to one delay cell.
+set read_lead_target  0.6
 set write_lead_target 0.0
 
 # Hold margin of the post-tree repair

@@ -4,11 +4,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # CRAKE_ECO_ROUND=1 starts from the routed database, later rounds from the
-# one before. Each round is a session of its own: extraction rewrites the
-# wires in memory, and a router started after it stops on them (DRT-1010),
-# while one started before it dropped nets that a later round touched. The
-# session exits with 0 when nothing is left to repair and with 3 after a
-# repair.
+# one before. Each round is a session of its own, since a router started
+# after an extraction stops on its wires (DRT-1010). The session exits with
+# 0 when nothing is left to repair and with 3 after a repair.
 set round [expr {[info exists ::env(CRAKE_ECO_ROUND)] ? $::env(CRAKE_ECO_ROUND) : 1}]
 set input [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
 
@@ -16,23 +14,27 @@ set ::clock_tree_built 1
 load_stage [file join $results_dir $input.odb]
 set_propagated_clock [all_clocks]
 routing_setup
+fitted_rc
 dict for {corner scale} $extraction_scale {
     read_spef -corner $corner [file join $results_dir ${input}_$corner.spef]
 }
 
 set block       [ord::get_db_block]
-set diode_cell  sg13g2_antennanp
 set fill_cells  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin 0.05
 set drc_report  [file join $reports_dir 5_3_eco_drc.rpt]
 
-proc write_summary {} {
+proc write_summary {rerouted} {
     global reports_dir round
+    lassign [sram_slews] sram_slew sram_over
     set summary [open [file join $reports_dir 5_3_eco_summary.txt] w]
     foreach {label value} [list \
         round                 $round \
+        rerouted_nets         $rerouted \
         antenna_nets          [antenna_count] \
         electrical_misses     [electrical_count] \
+        sram_slew_worst_ns    [format %.3f $sram_slew] \
+        sram_pins_over_limit  [llength $sram_over] \
         hold_wns_slow_ns      [format %.3f [worst_slack slow min]] \
         hold_wns_fast_ns      [format %.3f [worst_slack fast min]] \
         setup_wns_slow_ns     [format %.3f [worst_slack slow max]] \
@@ -51,90 +53,126 @@ set hold_slow    [worst_slack slow min]
 set hold_fast    [worst_slack fast min]
 set electrical   [electrical_count]
 set antenna_nets [antenna_count]
-puts [format "eco: round %d reads setup %.3f, hold slow %.3f, fast %.3f ns, %d electrical misses, %d antenna nets" \
-          $round $setup $hold_slow $hold_fast $electrical $antenna_nets]
-if {$hold_slow >= 0 && $hold_fast >= 0 && !$electrical && !$antenna_nets && ($setup >= 0 || $round > 1)} {
+lassign [sram_slews] sram_slew sram_over
+puts [format "eco: round %d reads setup %.3f, hold slow %.3f, fast %.3f ns, %d electrical misses, %d antenna nets, %d SRAM pins over %.2f ns" \
+          $round $setup $hold_slow $hold_fast $electrical $antenna_nets [llength $sram_over] $sram_slew_limit]
+set hold_met [expr {$hold_slow >= 0 && $hold_fast >= 0}]
+set clean [expr {$hold_met && !$electrical && !$antenna_nets && ![llength $sram_over]}]
+if {$clean} {
     if {$round == 1} {
         write_stage 5_3_eco
         foreach corner [dict keys $extraction_scale] {
             file copy -force [file join $results_dir 5_2_route_$corner.spef] [file join $results_dir 5_3_eco_$corner.spef]
         }
     }
-    write_summary
+    write_summary 0
     exit 0
 }
 
 # =============================================================================
 # Repair
 # =============================================================================
-# On the extracted corners, setup is mended in the first round by sizing and
-# pin swaps, which add no net, and hold in the later rounds. Slew and
-# capacitance are left to the new global routes below: a buffer that the
-# resizer adds here has no parasitics (EST-0027), and one such buffer took a
-# 2 ns slew on a long net of the configuration decoder.
+# Hold cells, buffers for slew and capacitance, and a buffer beside each
+# SRAM input over the flow's limit. Setup is repaired at global route only:
+# sizing here, on the extracted layout, read 0.10 ns better and lost 0.10 ns
+# once the resized cells were routed again (-0.644 to -0.742 ns). Cells that
+# the repair leaves alone keep their place, so only the nets of new, resized
+# and moved cells lose their wires.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
 remove_fillers
 global_route -start_incremental
-if {$setup < 0 && $round == 1} {
-    repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 10 -sequence "sizeup,swap"
-} elseif {$hold_slow < 0 || $hold_fast < 0} {
+if {$electrical} {
+    with_test_ports_free {
+        repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+    }
+}
+set sram_buffers 0
+foreach name $sram_over {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sram_buffers
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_slew_${round}_$sram_buffers -net_name sram_slew_${round}_$sram_buffers
+}
+if {!$hold_met} {
     with_test_ports_free {
         repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     }
 }
-detailed_placement
-global_route -end_incremental
-elapsed "repair"
 
-# The resizer reports its changes to the incremental global router. That
-# router left up to a third of the nets it was given without wires, both in
-# the session of the detailed route and in a fresh one, so every signal net
-# is routed again, globally and in detail, which costs about as much as the
-# first detailed route. The wires go first, so that the global router starts
-# from an empty layout as at the global route stage; with the wires in place
-# the repair below found incomplete routes (RSZ-0074). Slew and capacitance
-# are then repaired on the new global routes in two passes, as at that
-# stage, since a buffer of the first pass gets its own estimate only once
-# routed: in one pass a fanout buffer of the smallest size went onto a long
-# net with diodes and slewed at 1 ns. At a 20% margin the quantizer loop's
-# nets of about 0.6 ns slew are left alone.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        lassign [dict get $before [$inst getName]] master
+        if {$master eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Wires of every net on a new, resized or moved cell go, and the
+# incremental global route gives those nets new guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+# The router of an ECO session drops the wide Metal5 segment of fab_clk at
+# the die edge (ODB-0395 at extraction), so the nets of the clock pins are
+# routed again, after a reconnection that gives them new guides.
+foreach port {clk fab_clk} {
+    set net [[$block findBTerm $port] getNet]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    dict set touched [$net getName] $net
+}
+dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
     }
 }
-puts "eco: round $round reroutes $rerouted nets"
-global_route -guide_file [file join $results_dir eco.guide] -congestion_iterations 50
-for {set pass 1} {$pass <= 2} {incr pass} {
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-    with_test_ports_free {
-        repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
-    }
-    detailed_placement
-    global_route -end_incremental
-}
-estimate_parasitics -global_routing
-puts [format "eco: round %d on the new global routes, %d electrical misses" $round [electrical_count]]
-elapsed "global route"
-
-# Antennas are judged on the new global routes, as at the global route stage.
-repair_antennas $diode_cell -iterations 3 -ratio_margin 20
-filler_placement $fill_cells
-global_connect
+global_route -end_incremental
+puts "eco: round $round reroutes [dict size $touched] nets"
+elapsed "repair"
 
 # =============================================================================
 # Route, write and extract
 # =============================================================================
+filler_placement $fill_cells
+global_connect
 detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
 set unrouted [unrouted_nets]
 if {[llength $unrouted]} {
     error "eco: [llength $unrouted] nets without wires after round $round: [lrange $unrouted 0 9]"
 }
+antenna_rounds eco $drc_report
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] nets without wires after the antenna rounds: [lrange $unrouted 0 9]"
+}
 write_stage 5_3_eco
 extract_corners [file join $results_dir 5_3_eco]
-write_summary
+write_summary [dict size $touched]
 elapsed "round written"
 exit 3

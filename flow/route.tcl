@@ -23,7 +23,8 @@ routing_setup
 
 set diode_cell  sg13g2_antennanp
 set fill_cells  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set hold_margin 0.10
+set hold_margin  0.10
+set setup_margin 0.05
 
 # Detailed routing starts only from a clean global route with timing close
 # to met. A trial route (CRAKE_ROUTE_TRIAL=1) goes on with setup missed, to
@@ -87,21 +88,29 @@ if {$step in {all global}} {
     }
     elapsed "global route"
 
+    # The estimates take the layer RC fitted to the kit's extraction, so
+    # setup is judged at global route as sign-off will read it.
+    fitted_rc
     estimate_parasitics -global_routing
     puts [format "route: global route setup %.3f ns (TNS %.3f), hold slow %.3f, fast %.3f ns" \
               [worst_slack slow max] [total_negative slow max] [worst_slack slow min] [worst_slack fast min]]
 
     # =========================================================================
-    # Slew, capacitance and hold
+    # Slew, capacitance, setup and hold
     # =========================================================================
     # Repaired on the routed estimates, with the new cells routed
     # incrementally, in two passes: the nets that the first pass creates get
-    # their own estimate only once routed. The margins leave room for
-    # extraction.
+    # their own estimate only once routed. Setup takes sizing, swaps, clones
+    # and load splits only, as at placement. The margins leave room for
+    # detailed routing.
     for {set pass 1} {$pass <= 2} {incr pass} {
         global_route -start_incremental
         with_test_ports_free {
-            repair_design -match_cell_footprint -slew_margin 40 -cap_margin 40
+            repair_design -match_cell_footprint -slew_margin 30 -cap_margin 30
+        }
+        repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 10 -setup_margin $setup_margin \
+            -sequence "unbuffer,sizeup,swap,clone,split"
+        with_test_ports_free {
             repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
         }
         detailed_placement
@@ -109,6 +118,7 @@ if {$step in {all global}} {
         estimate_parasitics -global_routing
         puts [format "route: repair pass %d, setup %.3f ns, hold slow %.3f, fast %.3f ns, %d electrical misses" \
                   $pass [worst_slack slow max] [worst_slack slow min] [worst_slack fast min] [electrical_count]]
+        elapsed "repair pass $pass"
     }
     # =========================================================================
     # Antennas
@@ -132,6 +142,7 @@ if {$step in {all global}} {
     set setup_tns  [total_negative slow max]
     set hold_slow  [worst_slack slow min]
     set hold_fast  [worst_slack fast min]
+    lassign [sram_slews] sram_slew sram_over
     set summary [open [file join $reports_dir 5_1_grt_summary.txt] w]
     foreach {label value} [list \
         overflow_edges        $overflow \
@@ -139,7 +150,9 @@ if {$step in {all global}} {
         setup_wns_slow_ns     [format %.3f $setup_wns] \
         setup_tns_slow_ns     [format %.3f $setup_tns] \
         hold_wns_slow_ns      [format %.3f $hold_slow] \
-        hold_wns_fast_ns      [format %.3f $hold_fast]] {
+        hold_wns_fast_ns      [format %.3f $hold_fast] \
+        sram_slew_worst_ns    [format %.3f $sram_slew] \
+        sram_pins_over_limit  [llength $sram_over]] {
         puts $summary [format "%-22s %s" $label $value]
         puts [format "route: %-22s %s" $label $value]
     }
@@ -185,6 +198,9 @@ set drc_report [file join $reports_dir 5_2_route_drc.rpt]
 detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
 elapsed "detailed route"
 
+set antenna_nets [antenna_rounds route $drc_report]
+elapsed "antenna repair"
+
 # =============================================================================
 # Routed database and figures
 # =============================================================================
@@ -194,7 +210,6 @@ set unrouted [unrouted_nets]
 if {[llength $unrouted]} {
     error "route: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
 }
-set antenna_nets [antenna_count]
 write_stage 5_2_route
 extract_corners [file join $results_dir 5_2_route]
 

@@ -92,4 +92,26 @@ set clock_layers        Metal4-Metal5
 # The kit's extraction rules are nominal. The slow corner takes their
 # capacitance times 1.12 and the fast corner times 0.88, as sign-off does.
 set extraction_scale    {slow 1.12 fast 0.88}
+
+# The platform's layer RC overstates the quantizers' short nets at global
+# route by about a quarter, so the estimates from global route on take
+# values fitted to the kit's extraction of release-36's routed layout
+# (scripts/layer_rc_fit.tcl and layer_rc_fit.py): ohm/um and fF/um a layer,
+# ohm a via.
+set layer_rc {
+    Metal2  {0.5895 0.0943}
+    Metal3  {0.4854 0.1529}
+    Metal4  {0.5827 0.1162}
+    Metal5  {0.4946 0.1941}
+}
+set via_resistance {
+    Via1    38.05
+    Via2    9.73
+    Via3    21.93
+    Via4    27.97
+}
+
+# The SRAM inputs allow 0.595 ns at slow. The flow holds them to 0.45 ns, so
+# that a longer route after repair stays within the limit.
+set sram_slew_limit     0.45
 set scan_chains         9
