@@ -82,7 +82,10 @@ set sram_free_tracks    0.70
 # Placement
 # =============================================================================
 set signal_layers       Metal2-Metal5
-set place_density       0.75
+# A target density of 0.9 keeps each quantizer's cells closer together:
+# with the revised RTL, setup at global route read -0.695 ns against
+# -0.879 ns at 0.75, and 0.95 gave no more.
+set place_density       0.90
 
 # Global route estimate only; the Metal2 and Metal3 adjustments leave room
 # for pin access at the cells.
