@@ -173,3 +173,55 @@ specification.
 +--------+----------------------------------------------+----------+------------------------------------------+------------------------------------+
 
 The fix of S1 added two pins on the south edge, which now has 138 pins.
+
+4 Review of the loop change
+===========================
+
+The release-36 sign-off run failed setup in the quantizer loops, with its worst
+path starting at the configuration register. The RTL change that followed gives
+each lane its own registered copy of the share setting, one clock behind the
+configuration register, and checks with an immediate assertion that the copy
+equals the setting while the lane is busy. One engineer who did not write the
+change reviewed it from the requirements, the specification and the change
+alone, and worked the cases of the following table cycle by cycle.
+
++--------+----------------------------------------------+------------------------------------------------+----------------+
+| Case   | Case worked                                  | Result                                         | Verdict        |
++========+==============================================+================================================+================+
+| L1     | Configuration beat at a subframe boundary,   | The setting loads at a + 27 and the copy at    | No fault       |
+|        | next pixel beat as early as section 3.5      | a + 28. Lane 0 loads its base stage at a + 31, |                |
+|        | allows (last pixel beat at edge a)           | so the copy is ready two edges early.          |                |
++--------+----------------------------------------------+------------------------------------------------+----------------+
+| L2     | Configuration beat in mid-subframe           | The beat is held pending until the drain ends, | No fault       |
+|        |                                              | when every lane is empty.                      |                |
++--------+----------------------------------------------+------------------------------------------------+----------------+
+| L3     | rst_n alone, and during a configuration load | The copy has no reset but is known one edge    | No fault       |
+|        |                                              | after the setting is cleared, before the logic |                |
+|        |                                              | runs again. It feeds the datapath only.        |                |
++--------+----------------------------------------------+------------------------------------------------+----------------+
+| L4     | advance low for many clocks while idle, and  | The copy runs on the free clock. The setting   | No fault       |
+|        | lane 3 at its 15-clock skew                  | changes only in IDLE, at least four clocks     |                |
+|        |                                              | after lane 3's last busy cycle.                |                |
++--------+----------------------------------------------+------------------------------------------------+----------------+
+| L5     | Arithmetic and latencies                     | Bit-identical to section 2; sections 3.1 and   | No fault       |
+|        |                                              | 3.5 unchanged.                                 |                |
++--------+----------------------------------------------+------------------------------------------------+----------------+
+| L6     | Assertion from a random start state          | With reset_n at 1, read_valid at 1 and the     | Weakness       |
+|        | (reset_n = 1, read_valid = 1, share = 01,    | copy unequal before the logic reset acts, the  |                |
+|        | copy = 10, reset pin low from time 0)        | assertion fires at the first edge (4 of 16     |                |
+|        |                                              | seeds on a reduced model of the check).        |                |
++--------+----------------------------------------------+------------------------------------------------+----------------+
+
+The reviewer found no functional fault. The weakness L6 stands: the assertion
+is guarded by reset_n only. It was seen to fire on a copy of the design in
+which a mid-subframe configuration beat writes the settings at once (bench runs
+config, random, soak and limits), and it has not fired in the project's bench
+runs. The reviewer also noted items that the inputs did not decide: whether the
+sequencer keeps advance high until lane 3's last pair has left, the comment in
+crake_lane.sv that every lane register moves only on an advance (the copy runs
+on the free clock), and new hold paths from the copy on the free clock into the
+gated lane registers, which the sign-off hold check covers. Hierarchical
+synthesis keeps one copy in each lane (four pairs of flip-flops in the netlist).
+The change did not shorten the loop: placement read -0.464 ns with it against
+-0.342 ns before, within the spread of three placements of one RTL
+(runs/quantizer_loop_revision.rst).

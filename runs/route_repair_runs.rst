@@ -96,5 +96,29 @@ The incremental router did reroute only the touched nets in all four trials. The
 failure, in which it left 230 of 767 nets without wires (``runs/flow_checks.rst``, check 7), came
 from destroying wires on nets that the global router had not been told about.
 
+Placement density on the revised RTL
+------------------------------------
+
+The revised RTL (lane-local share copy, ``runs/quantizer_loop_revision.rst``) placed at -0.464 ns
+with the platform's estimates. Placement variants of it were judged alike: each placed database
+was routed globally and timed with the fitted layer RC and ideal clocks. The following table
+lists them.
+
+========  ==========================================  ==========  ===========
+Run       Placement                                   Setup ns    TNS ns
+========  ==========================================  ==========  ===========
+qloop-5   density 0.75 (as before)                    -0.935      -89.3
+exp-38a   density 0.90                                -0.703      -108.4
+exp-38b   fitted RC for the placement estimates       -1.448      -253.0
+exp-38c   fitted RC, density 0.90                     -1.727      -285.9
+exp-38e   density 0.95                                -0.751      -105.8
+========  ==========================================  ==========  ===========
+
+A larger ``-timing_driven_net_weight_max`` (5) gave a database identical to the run without it.
+Through the tree and the new global-route stage, density 0.90 read -0.695 ns after repair
+(grt-38a) against -0.879 ns at 0.75 (grt-38f), and routed at -0.545 ns, TNS -31.9 ns, with DRC 0
+and no antenna net after two rounds (route-38a). The flow now places at 0.90. The loop still
+misses: the worst paths of route-38a run from ``left`` back to ``left`` as before.
+
 Not run or not checked: sign-off on route-37 or eco-37d, and any ECO round with hold repair on a
 layout that needs it.

@@ -44,3 +44,19 @@ full-33,I,signoff on eco-33 (flow of 751a78e without its clock wire limit and EC
 release-34,I,make signoff in a clean clone of 751a78e with an empty HOME (build 35 min at 8 threads; sign-off -j 8 22 min; own checks 9 min): SIGNOFF FAIL on antenna (1 net ratio 431) clocks (pending row) electrical (12 slew pins up to 2.68 ns); setup -0.765 and shift hold -0.223 open; trunk split by repair_clock_nets,signoff,-0.765,-69.988,1.010,0.000,-0.223,-0.045,,0,588348,0.5449,26010,41838,signoff_03_release_runs.rst
 release-36,I,make signoff in a clean clone of 47ef9f2 with an empty HOME (build 35 min at 8 threads; sign-off -j 8 20 min): SIGNOFF FAIL on antenna (10 nets up to ratio 370.8) and electrical (1 SRAM input 0.603 against 0.595 ns); setup -0.921 open; clocks and hold passed,signoff,-0.921,-87.639,1.044,0.000,0.176,0.076,,0,579394,0.5420,26010,41222,signoff_03_release_runs.rst
 ci-37,I,clean CI run of commit e1500c9 from a fresh clone with an empty HOME (.ci/run 10 min): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target; placement as place-25,place,-0.342,-6.709,1.380,0.000,-0.701,-0.286,0.572,0 (global route 21.3%),519031,0.5226,26019,37604,flow_checks.rst
+qloop-1,J (trial),loop values registered at the pixel edge and resolved a clock later; lane-local share copy (4 threads),place,-0.565,-23.07,,,,,,,532474,,,39196,quantizer_loop_revision.rst
+qloop-2,J (trial),as qloop-1 with each below-error sum as one adder tree; outline grew to 2540.16 x 1270.08 um,place,-0.787,-43.78,,,,,,,554301,,,41401,quantizer_loop_revision.rst
+qloop-3,J (trial),as qloop-1 with the next pair's below-left part cleared at its inputs,place,-0.604,-13.93,,,,,,,528883,,,38745,quantizer_loop_revision.rst
+qloop-4,J (trial),lane-local share copy only,place,-0.498,-12.93,,,,,,,522431,,,37852,quantizer_loop_revision.rst
+qloop-5,J,final revised RTL: lane-local share copy with its assertion,place,-0.464,-12.41,,,,,,,522328,,,37816,quantizer_loop_revision.rst
+qloop-6,J (trial),duplicated loop register kept by keep attributes; outline grew,place,-1.058,-97.27,,,,,,,540056,,,38827,quantizer_loop_revision.rst
+grt-37,I,release-36 tree (4_cts of 47ef9f2) with the global-route stage of d7ac08b: layer RC fitted to extraction; setup slew and hold repair in two incremental passes (17 min at 4 threads),grt,-0.904,-50.009,,,0.274,0.100,,0,,,,,route_repair_runs.rst
+route-37,I,detailed route of grt-37 with antenna rounds (two rounds to 0 nets; 13 min at 6 threads),route,-0.644,-29.653,,,0.180,0.054,,0,,,,,route_repair_runs.rst
+eco-37e,I,incremental ECO on route-37: 8 SRAM input buffers; 17 nets rerouted (trials eco-37a to eco-37d in the record),eco,-0.644,-29.655,,,0.180,0.047,,0,,,,,route_repair_runs.rst
+exp-38a,J,placement at density 0.90; judged by global route with fitted RC and ideal clocks (-0.935 at 0.75),place,-0.703,-108.422,1.662,,,,,,,,,,route_repair_runs.rst
+exp-38b,J,placement with fitted RC for the estimates at density 0.75 (same judge),place,-1.448,-252.998,1.549,,,,,,,,,,route_repair_runs.rst
+exp-38c,J,placement with fitted RC at density 0.90 (same judge),place,-1.727,-285.856,1.593,,,,,,,,,,route_repair_runs.rst
+exp-38e,J,placement at density 0.95 (same judge),place,-0.751,-105.808,1.698,,,,,,,,,,route_repair_runs.rst
+grt-38f,J,qloop-5 placement (density 0.75) through tree and the new global-route stage,grt,-0.879,-62.290,,,0.263,0.080,,0,,,,,route_repair_runs.rst
+grt-38a,J,exp-38a placement (density 0.90) through tree and the new global-route stage,grt,-0.695,-54.456,,,0.218,0.092,,0,,,,,route_repair_runs.rst
+route-38a,J,detailed route of grt-38a with two antenna rounds to 0 nets; DRC 0; 1 electrical miss,route,-0.545,-31.878,,,0.070,-0.037,,0,,,,,route_repair_runs.rst
