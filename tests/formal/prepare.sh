@@ -2,7 +2,8 @@
 # ---------------------------------------------------------------------------
 # prepare.sh : read, flatten and ungate one proof top for SBY
 # ---------------------------------------------------------------------------
-# usage: prepare.sh TOP FOLDER [EXTRA_FILE...], DEFINES="-DNAME ..." optional
+# usage: prepare.sh TOP FOLDER [EXTRA_FILE...], DEFINES="-DNAME ..." and
+# CELLS=FILE.il (cells that the top declares as black boxes) optional
 set -e
 top=$1
 folder=$2
@@ -18,6 +19,7 @@ files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.jso
 cd "$root"
 yosys -q -l "$folder/prepare.log" -p "
 read_slang --top $top --single-unit ${DEFINES:-} --ignore-timing -Irtl $files $* tests/formal/proof_models.sv
+${CELLS:+read_rtlil $CELLS}
 hierarchy -top $top
 proc
 flatten
