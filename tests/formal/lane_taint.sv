@@ -204,7 +204,7 @@ module lane_taint
   // in the previous advance (first_order for the first lane, the assertion
   // below for the lanes after it), and ANY_ORDER drops this to show that the
   // proof needs it. ANY_MODE lets test_mode rise, which opens the lane clock
-  // gate in stalled cycles. An inner lane takes the error from above for a valid
+  // gate in stalled cycles, and checks the taint alone. An inner lane takes the error from above for a valid
   // pair only when it is untainted.
   always @(*) begin
 `ifndef ANY_MODE
@@ -239,9 +239,11 @@ module lane_taint
     if (line_write) begin
       assert (line_taint[63:32] == '0);
     end
+`ifndef ANY_MODE
     if (advance && valid_out && !slot_out.first_col) begin
       assert (above_valid);
     end
+`endif
   end
 
 endmodule
