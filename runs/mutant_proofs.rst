@@ -235,7 +235,9 @@ and ``lane_taint_any_order`` at the order that the lane delivers. ``collector_id
 fault run were repeated in the same set on the revised RTL, with the results of section 2. A
 first version of ``first_order`` with induction depth 2 gave UNKNOWN for its fault run, since the
 base case did not reach the first pair, so the depth was raised to 8 and both ``first_order`` runs
-were repeated (the table gives the repeat).
+were repeated (the table gives the repeat). The ``ANY_MODE`` switch was added to
+``lane_taint.sv`` while the set ran, so ``lane_taint`` and ``lane_taint_inner`` were run again on
+the committed file and passed in 153 s and 123 s.
 
 The lane runs print ``engine_0 (abc pdr) returned PASS`` and ``DONE (PASS, rc=0)``, and
 ``first_order`` prints ``successful proof by k-induction``. ``first_order`` also passed with
