@@ -420,5 +420,18 @@ proc extract_corners {base} {
         write_spef ${base}_$corner.spef
         read_spef -corner $corner ${base}_$corner.spef
     }
+
+    # A driver whose loads are not all reached by its net's parasitics sits
+    # on an open net.
+    utl::teeStringBegin
+    report_parasitic_annotation -report_unannotated
+    set text [utl::teeStringEnd]
+    if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "extraction: no count of partially annotated drivers"
+    }
+    if {$partial} {
+        set start [string first "partially unannotated drivers" $text]
+        error "extraction: $partial drivers on open nets:\n[string range $text $start [expr {$start + 600}]]"
+    }
     adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
 }

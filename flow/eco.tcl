@@ -136,11 +136,24 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The router of an ECO session drops the wide Metal5 segment of fab_clk at
-# the die edge (ODB-0395 at extraction), so the nets of the clock pins are
-# routed again, after a reconnection that gives them new guides.
-foreach port {clk fab_clk} {
-    set net [[$block findBTerm $port] getNet]
+# The router of an ECO session breaks the wide trunk wires that it reads
+# from the database when it routes near them: it dropped the Metal5 segment
+# of fab_clk at its die-edge pin (ODB-0395 at extraction) and left three
+# trunk nets of release-38 open, which only sign-off's LVS found. The nets of
+# the clock pins and every net under the trunk rule are therefore routed
+# again in each round, after a reconnection that gives them new guides.
+set trunk_rule [$block findNonDefaultRule $::grade_trunk_rule]
+if {$trunk_rule eq "NULL"} {
+    error "eco: no rule $::grade_trunk_rule in the database"
+}
+foreach net [$block getNets] {
+    set port_net 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {clk fab_clk}} {
+            set port_net 1
+        }
+    }
+    if {!$port_net && [$net getNonDefaultRule] ne $trunk_rule} continue
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $net
