@@ -138,3 +138,25 @@ The tools' lines::
 
 The run on release-36's GDS took 427 s on three threads.
 
+Open nets at extraction
+-----------------------
+
+``extract_corners`` reads the parasitic annotation report after it has read the corners' SPEF
+files and stops on any driver whose loads the net's parasitics do not all reach. The routing
+stage, the ECO stage and the final stage extract through it.
+
+====  ==========================================  =======================================  ====
+No.   Bad input                                   Stopped by                               Exit
+====  ==========================================  =======================================  ====
+15    release-38's ECO database, with three       ``extract_corners``, 3 drivers on open   1
+      trunk nets open                             nets
+====  ==========================================  =======================================  ====
+
+The tool's lines::
+
+    15 Error: t9.tcl, 5 extraction: 3 drivers on open nets:
+       partially unannotated drivers.
+        clk_trunk_bus/X
+         clk_tap_bus_centre/A
+         clk_tap_bus_west/A
+

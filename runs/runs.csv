@@ -60,3 +60,4 @@ exp-38e,J,placement at density 0.95 (same judge),place,-0.751,-105.808,1.698,,,,
 grt-38f,J,qloop-5 placement (density 0.75) through tree and the new global-route stage,grt,-0.879,-62.290,,,0.263,0.080,,0,,,,,route_repair_runs.rst
 grt-38a,J,exp-38a placement (density 0.90) through tree and the new global-route stage,grt,-0.695,-54.456,,,0.218,0.092,,0,,,,,route_repair_runs.rst
 route-38a,J,detailed route of grt-38a with two antenna rounds to 0 nets; DRC 0; 1 electrical miss,route,-0.545,-31.878,,,0.070,-0.037,,0,,,,,route_repair_runs.rst
+release-38,J,make signoff in a clean clone of 0e8d687 with an empty HOME (build and views 43 min at 8 threads; sign-off -j 8 20 min): SIGNOFF FAIL on three trunk nets that the ECO router left open (routing LVS parasitics DRC) and two stale pending rows; setup -0.545 open; hold antenna electrical clocks power passed,signoff,-0.545,-31.885,1.327,0.000,0.160,0.078,,0,579489,,25951,40929,signoff_04_release_38.rst
