@@ -88,7 +88,8 @@ of ``clk`` at which valid and ready are both 1.
 
 On ``res_out`` and ``bp_out`` the engine holds valid, data and the first flag
 from the cycle in which valid rises until the transfer. The receiver may
-change ready at any edge. Valid does not wait for ready.
+change ready at any edge. Valid does not wait for ready. Only a reset of the
+dither domain takes a beat off the port without a transfer (section 7.1).
 
 On ``pix_in`` the source may change valid, data and ``pix_in_cfg`` at any
 edge, and the engine does not rely on them being held. ``pix_in_ready`` comes
@@ -240,10 +241,16 @@ A configuration beat that arrives after W words of a subframe, with W below
 B x C/2, ends that subframe. The engine sends exactly W residue beats and
 ceil(W/8) bit-plane beats. In the last bit-plane beat the bits of the missing
 words are 0. ``pix_in_ready`` falls just after the edge that follows the
-configuration beat and rises again once these beats have been transferred. The
-new settings then apply, and the next pixel beat, including one accepted at
-the edge that followed the configuration beat, is word 0 of the new subframe.
-Its first beats carry the first flags again.
+configuration beat, if it is not 0 already, and rises again just after the
+edge that follows the transfer of the last of these beats. The new settings
+then apply, and the next pixel beat, including one accepted at the edge that
+followed the configuration beat, is word 0 of the new subframe. Its first
+beats carry the first flags again.
+
+Beats are taken into the subframe in the order of their transfers. Pixel beats
+that were transferred before the configuration beat and still wait inside the
+engine, because the target buffers were full, belong to the old subframe and
+count among its W words.
 
 A configuration beat that directly follows a configuration beat gives a
 subframe with W = 0. It sends no beat and no first flag, and the second
@@ -373,6 +380,11 @@ from band b, and the read in band b + 1.
 Each buffer has one writer and one reader, so no other pair of accesses shares
 an address.
 
+After a truncated subframe or a reset of the dither domain, the buffers still
+hold words of the old subframe. They are never read. The addresses of the next
+subframe start at 0, every target and residue word is written before it is
+read, and lane 0 reads no line errors in the first band of a subframe.
+
 8.2 Output streams stalling
 ---------------------------
 
@@ -392,7 +404,14 @@ wait in the bit-plane skid buffer and the next seven words wait in the gather
 register. It then stops before the eighth word of that group, and the residue
 stream runs dry and holds ``res_out_valid`` at 0 until words are read again.
 
-Both streams. Both valids stay 1 with their beats, and the collector stops.
+Both streams. Both valids stay 1 with their beats. The collector stops at the
+first read that either of the two limits above forbids, so at most four beats
+wait in each skid buffer and at most seven words in the gather register. The
+readies may rise again in either order or at the same edge, and each stream
+then resumes with its own next beat. Between the two streams the order of
+transfers is free. A bit-plane beat is transferred together with the residue
+beat of the last word of its group only while both readies are 1, and a
+receiver must not rely on it otherwise.
 
 In all three cases the residue buffers then fill, the lanes stop when lane 0
 would overwrite a word that the collector has not read, and the target buffers
@@ -403,27 +422,64 @@ streams resume at one beat per clock.
 8.3 Configuration beat between and within subframes
 ---------------------------------------------------
 
-A configuration beat between subframes is accepted in IDLE, and its settings
-apply from the next pixel beat. A configuration beat sent right after the last
-pixel beat of a subframe is accepted at the next edge, waits while the
-subframe drains and then starts the next subframe. A configuration beat
-offered later during the drain waits until ``pix_in_ready`` rises. A
-configuration beat within a subframe truncates it as given in section 5.3. A
-configuration beat after a configuration beat gives W = 0 and no output.
+The settings register is written only by configuration beats and is read by
+every lane, so a configuration beat can meet a subframe in the cases given in
+the following table. The settings never change while a lane holds a pair of
+the subframe.
+
++------------------------------------------+-----------------------------------------------------------------+
+| Configuration beat                       | Outcome                                                         |
++==========================================+=================================================================+
+| Between subframes (IDLE)                 | Accepted. The settings load at once and apply from the next     |
+|                                          | pixel beat.                                                     |
++------------------------------------------+-----------------------------------------------------------------+
+| At the edge after the last pixel beat of | Accepted and held inside the engine while the subframe drains.  |
+| a subframe                               | It then loads and starts the next subframe.                     |
++------------------------------------------+-----------------------------------------------------------------+
+| Offered during the drain                 | Not accepted, because pix_in_ready is 0. It is taken once ready |
+|                                          | rises.                                                          |
++------------------------------------------+-----------------------------------------------------------------+
+| Within a subframe, after W words         | Ends the subframe after W words (section 5.3). The new settings |
+|                                          | load when the drain is complete.                                |
++------------------------------------------+-----------------------------------------------------------------+
+| Directly after a configuration beat      | The first one gives a subframe with W = 0 and no output beat,   |
+|                                          | and the second one applies.                                     |
++------------------------------------------+-----------------------------------------------------------------+
+| Transferred at E1 or E2 of a reset of    | Lost with the other beats in flight (section 7.1). The settings |
+| the dither domain                        | are cleared and pixel beats are discarded until the next        |
+|                                          | configuration beat.                                             |
++------------------------------------------+-----------------------------------------------------------------+
 
 8.4 Reset in mid-transfer
 -------------------------
 
-A reset of the dither domain alone loses all pixel beats in flight and all
-output beats that have not been transferred. The sequence at the ports is given
-in section 7.1. The receivers see an incomplete subframe, which they detect by
-the next first flag. The source must restart with a configuration beat, since
-pixel beats are discarded until one arrives. The fabric bus goes on
-unaffected.
+Each reset acts on its own domain only. The outcome of each case is given in
+the following table, with the edges of sections 7.1 and 7.2.
 
-A reset of the fabric pipeline alone drops the beats in its two stages as
-given in section 7.2, and the three streams go on unaffected.
-
-When both resets are asserted, each domain follows its own sequence on its own
-clock. They need no order between them, and the first beat taken on each side
-is the one given for that domain alone.
++------------------------------------------+-----------------------------------------------------------------+
+| Reset                                    | Outcome                                                         |
++==========================================+=================================================================+
+| rst_n alone, in mid-subframe             | Every pixel beat in flight and every output beat not yet        |
+|                                          | transferred is lost, and a pending configuration is cleared.    |
+|                                          | The receivers see an incomplete subframe and find the next one  |
+|                                          | by its first flags. The source must restart with a              |
+|                                          | configuration beat. The fabric bus goes on unaffected.          |
++------------------------------------------+-----------------------------------------------------------------+
+| rst_n alone, with an output stream       | The same. The held beat leaves the port just after E2 without a |
+| stalled                                  | transfer.                                                       |
++------------------------------------------+-----------------------------------------------------------------+
+| fab_rst_n alone                          | The beats in the two stages are dropped, and the three streams  |
+|                                          | go on unaffected.                                               |
++------------------------------------------+-----------------------------------------------------------------+
+| Both, at the same time or in any order   | Each domain follows its own sequence on its own clock. The      |
+|                                          | order between them is free, and the first beat taken on each    |
+|                                          | side is the one given for that domain alone.                    |
++------------------------------------------+-----------------------------------------------------------------+
+| First access after the release           | A pixel or configuration beat at F3 of clk is accepted, and a   |
+|                                          | fabric beat sampled at F2 of fab_clk is taken.                  |
++------------------------------------------+-----------------------------------------------------------------+
+| Either reset in test mode                | The same outcome, with the ports closing and opening at the     |
+|                                          | same edges as the logic (section 7.3).                          |
++------------------------------------------+-----------------------------------------------------------------+
+| A pulse shorter than the minimum length  | Not allowed. Its outcome is not specified.                      |
++------------------------------------------+-----------------------------------------------------------------+
