@@ -61,18 +61,18 @@ layout run.
 |          |                                              |          | bit-plane beat padded with zeros.    |                                          |
 |          |                                              |          | Illegal fields are clamped.          |                                          |
 +----------+----------------------------------------------+----------+--------------------------------------+------------------------------------------+
-| R6       | A_DIN of a target buffer at the slow corner. | Serious  | Hold is judged and repaired at both  | First placed run and first clock tree    |
-|          | Hold needs 1.03 + 0.05 ns, and the register  |          | corners. One delay cell per SRAM     | run, hold at both corners on every SRAM  |
-|          | delivers data about 0.62 ns after an SRAM    |          | data and address pin is budgeted     | input, with the count of hold cells      |
-|          | clock that is 0.3 ns early, a slack of -0.46 |          | (about 6,300 um2) and placed in the  |                                          |
-|          | ns. The plan had budgeted hold at the fast   |          | pin channels.                        |                                          |
+| R6       | A_DIN of a target buffer at the slow corner. | Serious  | Hold is judged and repaired at both  | Hold at both corners on every SRAM input |
+|          | Hold needs 1.03 + 0.05 ns, and the register  |          | corners. One delay cell per SRAM     | after the tree, with the count of hold   |
+|          | delivers data about 0.62 ns after an SRAM    |          | data and address pin is budgeted     | cells (cts-30, release-38), and hold in  |
+|          | clock that is 0.3 ns early, a slack of -0.46 |          | (about 6,300 um2) and placed in the  | both modes at every corner at sign-off   |
+|          | ns. The plan had budgeted hold at the fast   |          | pin channels.                        | (release-38)                             |
 |          | corner only, and about 390 SRAM pins are     |          |                                      |                                          |
 |          | affected.                                    |          |                                      |                                          |
 +----------+----------------------------------------------+----------+--------------------------------------+------------------------------------------+
-| R7       | A clock gate that drives eight scan flip-    | Serious  | The tree is built to about 0.2 ns at | First clock tree run, slew at every      |
-|          | flops over 100 um of wire gives 0.165 ns of  |          | the slow corner, and a clock gate    | clock pin at the typical corner and at   |
-|          | clock slew at the typical corner, over the   |          | drives one buffer or at most four    | every corner                             |
-|          | 150 ps limit at register clock pins. The     |          | clock pins. The 150 ps limit at the  |                                          |
+| R7       | A clock gate that drives eight scan flip-    | Serious  | The tree is built to about 0.2 ns at | Clock-pin slew at the typical corner at  |
+|          | flops over 100 um of wire gives 0.165 ns of  |          | the slow corner, and a clock gate    | sign-off, and the project's clock slew   |
+|          | clock slew at the typical corner, over the   |          | drives one buffer or at most four    | script at every tree pin, corner and     |
+|          | 150 ps limit at register clock pins. The     |          | clock pins. The 150 ps limit at the  | mode (release-38)                        |
 |          | plan had sized the tree against 0.5 ns only. |          | typical corner is stated.            |                                          |
 +----------+----------------------------------------------+----------+--------------------------------------+------------------------------------------+
 | R8       | At 1024 columns a stalled stream fills the   | Minor    | The claim is corrected. Sources must | The specification states the figure.     |
@@ -86,11 +86,11 @@ layout run.
 |          | configuration beat, which gives 7.94 pixels  |          | subframe.                            |                                          |
 |          | per clock when measured across subframes.    |          |                                      |                                          |
 +----------+----------------------------------------------+----------+--------------------------------------+------------------------------------------+
-| R10      | The plan quoted the port skew rule as 2% or  | Minor    | The rule is corrected. The tree      | First clock tree run, port skew per      |
-|          | 300 ps and forbade gated port registers      |          | balances the gated and ungated       | interface                                |
-|          | while it gated the fabric and stream         |          | registers of each interface.         |                                          |
-|          | registers. With macros in the block the rule |          |                                      |                                          |
-|          | is 3% or 500 ps, and a gated stage of 289    |          |                                      |                                          |
+| R10      | The plan quoted the port skew rule as 2% or  | Minor    | The rule is corrected. The tree      | Port skew per interface from the         |
+|          | 300 ps and forbade gated port registers      |          | balances the gated and ungated       | project's clock report at every corner   |
+|          | while it gated the fabric and stream         |          | registers of each interface.         | (cts-30, release-38), and the skew at    |
+|          | registers. With macros in the block the rule |          |                                      | port registers checked at sign-off       |
+|          | is 3% or 500 ps, and a gated stage of 289    |          |                                      | (release-38)                             |
 |          | flip-flops sits about 0.5 ns deeper than its |          |                                      |                                          |
 |          | ungated valid register.                      |          |                                      |                                          |
 +----------+----------------------------------------------+----------+--------------------------------------+------------------------------------------+
@@ -185,43 +185,66 @@ equals the setting while the lane is busy. One engineer who did not write the
 change reviewed it from the requirements, the specification and the change
 alone, and worked the cases of the following table cycle by cycle.
 
-+--------+----------------------------------------------+------------------------------------------------+----------------+
-| Case   | Case worked                                  | Result                                         | Verdict        |
-+========+==============================================+================================================+================+
-| L1     | Configuration beat at a subframe boundary,   | The setting loads at a + 27 and the copy at    | No fault       |
-|        | next pixel beat as early as section 3.5      | a + 28. Lane 0 loads its base stage at a + 31, |                |
-|        | allows (last pixel beat at edge a)           | so the copy is ready two edges early.          |                |
-+--------+----------------------------------------------+------------------------------------------------+----------------+
-| L2     | Configuration beat in mid-subframe           | The beat is held pending until the drain ends, | No fault       |
-|        |                                              | when every lane is empty.                      |                |
-+--------+----------------------------------------------+------------------------------------------------+----------------+
-| L3     | rst_n alone, and during a configuration load | The copy has no reset but is known one edge    | No fault       |
-|        |                                              | after the setting is cleared, before the logic |                |
-|        |                                              | runs again. It feeds the datapath only.        |                |
-+--------+----------------------------------------------+------------------------------------------------+----------------+
-| L4     | advance low for many clocks while idle, and  | The copy runs on the free clock. The setting   | No fault       |
-|        | lane 3 at its 15-clock skew                  | changes only in IDLE, at least four clocks     |                |
-|        |                                              | after lane 3's last busy cycle.                |                |
-+--------+----------------------------------------------+------------------------------------------------+----------------+
-| L5     | Arithmetic and latencies                     | Bit-identical to section 2; sections 3.1 and   | No fault       |
-|        |                                              | 3.5 unchanged.                                 |                |
-+--------+----------------------------------------------+------------------------------------------------+----------------+
-| L6     | Assertion from a random start state          | With reset_n at 1, read_valid at 1 and the     | Weakness       |
-|        | (reset_n = 1, read_valid = 1, share = 01,    | copy unequal before the logic reset acts, the  |                |
-|        | copy = 10, reset pin low from time 0)        | assertion fires at the first edge (4 of 16     |                |
-|        |                                              | seeds on a reduced model of the check).        |                |
-+--------+----------------------------------------------+------------------------------------------------+----------------+
++--------+--------------------------------+--------------------------------------+-----------+------------------------------------+
+| Case   | Case worked                    | Result                               | Verdict   | Covered by                         |
++========+================================+======================================+===========+====================================+
+| L1     | Configuration beat at a        | The setting loads at a + 27 and the  | No fault  | test=config and test=random (back- |
+|        | subframe boundary, next pixel  | copy at a + 28. Lane 0 loads its     |           | to-back subframes), test=soak,     |
+|        | beat as early as section 3.5   | base stage at a + 31, so the copy is |           | each with the lane assertion       |
+|        | allows (last pixel beat at     | ready two edges early.               |           | active                             |
+|        | edge a)                        |                                      |           |                                    |
++--------+--------------------------------+--------------------------------------+-----------+------------------------------------+
+| L2     | Configuration beat in mid-     | The beat is held pending until the   | No fault  | test=config (a configuration beat  |
+|        | subframe                       | drain ends, when every lane is       |           | inside a subframe), test=limits    |
+|        |                                | empty.                               |           | (subframes ended early with        |
+|        |                                |                                      |           | collector reads in flight)         |
++--------+--------------------------------+--------------------------------------+-----------+------------------------------------+
+| L3     | rst_n alone, and during a      | The copy has no reset but is known   | No fault  | test=resets (rst_n in mid-subframe |
+|        | configuration load             | one edge after the setting is        |           | and in each of the first cycles    |
+|        |                                | cleared, before the logic runs       |           | after a configuration beat),       |
+|        |                                | again. It feeds the datapath only.   |           | test=soak, and the four-state run  |
+|        |                                |                                      |           | (release-38)                       |
++--------+--------------------------------+--------------------------------------+-----------+------------------------------------+
+| L4     | advance low for many clocks,   | The copy runs on the free clock. The | No fault  | test=stall_input,                  |
+|        | and lane 3 at its 15-clock     | setting changes only in IDLE or at   |           | test=stall_output (streams held    |
+|        | skew                           | the end of a drain, at least four    |           | over 512 clocks), the skew         |
+|        |                                | clocks after lane 3's last busy      |           | assertion of the top level in      |
+|        |                                | cycle.                               |           | every bench run                    |
++--------+--------------------------------+--------------------------------------+-----------+------------------------------------+
+| L5     | Arithmetic and latencies       | Bit-identical to section 2 of the    | No fault  | test=arith, test=edges and         |
+|        |                                | Crake-DTH specification, with the    |           | test=limits against the model, and |
+|        |                                | stages and latencies of sections 3.1 |           | equivalence of the netlists at     |
+|        |                                | and 3.5 unchanged.                   |           | sign-off (release-38)              |
++--------+--------------------------------+--------------------------------------+-----------+------------------------------------+
+|        | state (reset_n = 1, read_valid | and the copy unequal before the      |           | low from time 0, and whether the   |
+|        | = 1, share = 01, copy = 10,    | logic reset acts, the assertion      |           | sign-off simulator starts the      |
+|        | reset pin low from time 0)     | fires at the first edge (4 of 16     |           | registers in a random state was    |
+|        |                                | seeds on a reduced model of the      |           | not checked.                       |
+|        |                                | check).                              |           |                                    |
++--------+--------------------------------+--------------------------------------+-----------+------------------------------------+
 
-The reviewer found no functional fault. The weakness L6 stands: the assertion
-is guarded by reset_n only. It was seen to fire on a copy of the design in
-which a mid-subframe configuration beat writes the settings at once (bench runs
-config, random, soak and limits), and it has not fired in the project's bench
-runs. The reviewer also noted items that the inputs did not decide: whether the
-sequencer keeps advance high until lane 3's last pair has left, the comment in
-crake_lane.sv that every lane register moves only on an advance (the copy runs
-on the free clock), and new hold paths from the copy on the free clock into the
-gated lane registers, which the sign-off hold check covers. Hierarchical
-synthesis keeps one copy in each lane (four pairs of flip-flops in the netlist).
-The change did not shorten the loop: placement read -0.464 ns with it against
--0.342 ns before, within the spread of three placements of one RTL
-(runs/quantizer_loop_revision.rst).
+The reviewer found no functional fault. The weakness L6 stands, because the
+assertion is guarded by reset_n only and not by a completed reset. The
+assertion was seen to fire on a copy of the design in which a mid-subframe
+configuration beat writes the settings at once (bench runs config, random,
+soak and limits), and it has not fired in the project's bench runs. The
+reviewer also noted items that the inputs did not decide, and they were
+settled as follows.
+
+* The sequencer keeps ``advance`` at 1 in DRAIN until no lane holds a pair,
+  except while the residue buffers are full, and the settings load only once
+  the drain is complete. This was read in the sequencer RTL.
+* Apart from the valid bits, the copy is the one lane register on the
+  ungated clock. The Crake-DTH specification lists it in sections 3.1, 8.1
+  and 10. The comment in the lane RTL that every lane register moves only on
+  an advance still says otherwise.
+* The copy adds hold paths from the free clock into the gated lane registers.
+  The sign-off hold check covers them in both modes at every corner
+  (release-38).
+* Hierarchical synthesis keeps one copy in each lane, four pairs of
+  flip-flops, which accounts for the 3,340 flip-flops of release-38 against
+  3,332 at RTL freeze.
+
+The change did not shorten the loop by itself. Placement read -0.464 ns with
+it against -0.342 ns before, within the spread of three placements of one RTL,
+as recorded in the run record "Quantizer loop revision".
