@@ -167,7 +167,8 @@ All lanes have the same pipeline, given in the following table. Edges are
 counted from c, the edge at which the lane issues the target read of a column
 pair, and only edges at which ``advance`` is 1 are counted. Each stage holds
 a valid bit on the ungated clock, and its other registers are on the lane's
-gated clock.
+gated clock. The share copy of section 3.2 is the one other register of the
+lane on the ungated clock.
 
 +----------+---------+------------------------------------------------------------------------+
 | Edge     | Stage   | Registers loaded and work                                              |
@@ -491,6 +492,7 @@ at the edge at which the state enters DRAIN. A beat is still accepted at that
 edge, because ready was 1 before it. That beat, normally the configuration
 beat of the next subframe, waits in the skid buffer until the state has left
 DRAIN.
+
 After reset the state is IDLE. A configuration beat must precede every
 subframe. A subframe whose configuration beat is followed by another
 configuration beat has W = 0 words and sends nothing.
@@ -563,21 +565,25 @@ the only software-visible registers of the block.
 
 Each clock domain has its own reset pin and synchronizer
 (``crake_reset_sync``). The pin ``rst_n`` resets the dither domain on ``clk``
-and ``fab_rst_n`` the fabric pipeline on ``fab_clk``. Three flip-flops in a
-row sample the pin, so both the assertion and the release are synchronized.
-The output of the second stage is the port reset, and the output of the third
-is the logic reset. With ``test_mode`` = 1 the pin drives both directly.
+and ``fab_rst_n`` the fabric pipeline on ``fab_clk``. In the dither domain
+three flip-flops in a row sample the pin, so both the assertion and the
+release are synchronized. The output of the second stage is the port reset,
+and the output of the third is the logic reset. The fabric pipeline has port
+registers only, so its synchronizer has the first two stages and gives the
+port reset alone. With ``test_mode`` = 1 the pin drives both resets directly.
 
 The port reset clears the control registers that drive ports. These are
 ``pix_in_ready``, the residue and bit-plane skid buffers with their valid and
 first-flag registers (``res_out_valid``, ``res_out_first``, ``bp_out_valid``,
 ``bp_out_first``), and the two valid registers of the fabric pipeline. The
-logic reset clears every other control register of the domain: the states,
-counters, pointers, credits, settings and valid bits. Both clear synchronously.
-Datapath registers, bus data, byte enables and SRAM contents are not reset.
-Because the port reset leads the logic reset by one clock on both edges, no
-port accepts a transfer while the logic behind it is in reset. The fabric
-pipeline has port registers only and uses the port reset alone.
+logic reset clears every other control register of the domain, which are the
+states, counters, pointers, credits, settings and valid bits. Both clear
+synchronously. Datapath registers, bus data, byte enables and SRAM contents
+are not reset. The share copy in each lane (section 3.2) has no reset either.
+It takes the cleared setting one clock after the logic reset has cleared it,
+at E4, which is before the logic runs again at F3. Because the port reset
+leads the logic reset by one clock on both edges, no port accepts a transfer
+while the logic behind it is in reset.
 
 8.2 Sequence
 ------------
@@ -658,19 +664,19 @@ The block has two modes, given in the following table.
 +--------+----------+------------+----------+----------+--------------------------+
 
 Full scan uses nine chains, and no chain mixes clocks. The chains are given in
-the following table, with lengths from the 3,333 flip-flops that synthesis of
-the current RTL gives (section 16).
+the following table, with the lengths that the flow stitched from the 3,340
+flip-flops of release-38 (section 16).
 
 +---------+----------+------------------------------------------------+------------------+
 | Chain   | Clock    | Content                                        | Length           |
 +=========+==========+================================================+==================+
-| 0 to 7  | clk      | Flip-flops of the dither domain, split by      | 344 each         |
+| 0 to 7  | clk      | Flip-flops of the dither domain, split by      | 344 to 347       |
 |         |          | location                                       |                  |
 +---------+----------+------------------------------------------------+------------------+
-| 8       | fab_clk  | Fabric pipeline and its reset synchronizer     | 581              |
+| 8       | fab_clk  | Fabric pipeline and its reset synchronizer     | 580              |
 +---------+----------+------------------------------------------------+------------------+
 
-Chain 8 is the longest, so one load takes 581 x 40 ns = 23 us. The scan
+Chain 8 is the longest, so one load takes 580 x 40 ns = 23.2 us. The scan
 ports are declared in the RTL, with ``scan_out`` tied low until the flow
 inserts and stitches the chains. A chain does not end on the first flip-flop
 of a reset synchronizer. With ``test_mode`` = 1 the reset synchronizers are
@@ -705,8 +711,9 @@ table.
 | Fabric stage 2 data and byte enables                       | fab_clk   | Valid of stage 1   |
 +------------------------------------------------------------+-----------+--------------------+
 
-The SRAM clock pins, the reset synchronizers and the control registers (ready,
-valid, first flags, states and counters) take the ungated clock. After the
+The SRAM clock pins, the reset synchronizers, the share copy in each lane and
+the control registers (ready, valid, first flags, states and counters) take
+the ungated clock. After the
 clock tree is built, a clock gate drives one clock buffer or at most four
 clock pins, to keep the slew at the register clock pins within its limit.
 
@@ -803,14 +810,18 @@ given in the following table. The minimum external delay is 0 ns on all ports.
 12.3 Fabric bus
 ---------------
 
-The 289 bits of the bus cross about 2.5 mm in three segments. Stage 1 is
-placed in the west third of the bus channel and stage 2 in the east third, so
-each segment is about 850 um long. The first segment has 3.592 ns from the
-west pin to the stage 1 register, setup included. The middle segment has one
-period, 7.518 - 0.2255 - 0.53 - 0.35 = 6.41 ns for wire and buffers, with a
-derated clock to output of 0.53 ns and a setup of 0.35 ns. The last segment
-has 3.592 ns from the stage 2 clock to the east pin, so 3.06 ns remain after
-the clock to output.
+The 289 bits of the bus cross 2,525 um in three segments. The first segment
+has 3.592 ns from the west pin to the stage 1 register, setup included. The
+middle segment has one period, 7.518 - 0.2255 - 0.53 - 0.35 = 6.41 ns for wire
+and buffers, with a derated clock to output of 0.53 ns and a setup of 0.35 ns.
+The last segment has 3.592 ns from the stage 2 clock to the east pin, so
+3.06 ns remain after the clock to output. The plan put stage 1 in the west
+third of the bus channel and stage 2 in the east third, about 850 um apart.
+The placement is not constrained, and in release-38 the placer put both
+stages near the middle of the channel, with the centroid of stage 1 at
+x = 1,208 um and that of stage 2 at x = 1,341 um. The two outer
+segments are then about 1,250 um long and buffered. The fabric bus met setup
+with a worst slack of +1.320 ns at sign-off (release-38).
 
 12.4 SRAM read
 --------------
@@ -822,6 +833,16 @@ with the late derate of 1.113. The read-data register allows
 is registered at the pins, and the SRAM clocks are planned to arrive 0.3 ns
 before the lane registers at the slow corner, which raises the margin to 0.69
 ns.
+
+The clock tree stage aims each read clock 0.6 ns ahead of the mean arrival at
+its read-data registers, twice the planned lead. In release-36, which aimed at
+0.45 ns, routing made the buffer chains in front of the read clock drivers up
+to 0.22 ns slower than the tree stage's estimate, and the lead of the
+line-error SRAM fell to 0.230 ns. The write clocks are aligned with the
+registers that drive the write port, which have no read path behind them. In
+release-38 the tree stage estimated read leads of 0.573 to 0.617 ns, and the
+routed and extracted layout gave 0.359 ns at the line-error SRAM and 0.475 to 0.701 ns at the others,
+from the project's clock report, at the slow corner.
 
 12.5 SRAM input hold
 --------------------
@@ -838,6 +859,16 @@ target buffers, 4 x (16 + 9 + 9) on the residue buffers and 32 + 9 + 9 on the
 line-error buffer, 386 in all, which take 386 x 16.3 um2 = 6,300 um2 in the
 pin channels. The negative setup times of these pins absorb the added delay.
 Hold is repaired at both corners.
+
+The delay cells slew slowly into the SRAM inputs, whose slow view allows
+0.595 ns. The flow holds the slew at every SRAM data and address input to
+0.45 ns from global routing on, so that a route lengthened by a later repair
+stays within the limit, and the ECO stage buffers any such input that exceeds
+0.45 ns. In release-38 the hold repair after the clock tree added 368 cells,
+91 of them in front of 58 of the 386 SRAM data and address pins. The
+worst slew at an SRAM input was 0.415 ns after the repair at global routing.
+After detailed routing 19 inputs exceeded 0.45 ns, and the ECO buffered them,
+which left 0.443 ns as the worst.
 
 12.6 Quantizer loop
 -------------------
@@ -869,6 +900,12 @@ from the placement stage of the project flow (ideal clocks).
 | Full design at sign-off (release-36)     | Slow corner, derates, sign-off | -0.921 ns (WNS on clk) |
 |                                          | extraction                     |                        |
 +------------------------------------------+--------------------------------+------------------------+
+| Full design after placement, density     | Slow corner, derates, placed   | -0.287 ns (WNS on clk) |
+| 0.90 (release-38)                        |                                |                        |
++------------------------------------------+--------------------------------+------------------------+
+| Full design at sign-off (release-38)     | Slow corner, derates, sign-off | -0.545 ns (WNS on clk) |
+|                                          | extraction                     |                        |
++------------------------------------------+--------------------------------+------------------------+
 
 The worst path of the pair alone holds 46 cells, 35 of them logic levels,
 and arrives at 6.71 ns against 7.85 ns required. Each quantizer holds about
@@ -877,18 +914,27 @@ and arrives at 6.71 ns against 7.85 ns required. Each quantizer holds about
 that the loop has alone. In qloop-5 the worst placed path has 12 placer
 buffers, and 104 of the 136 failing endpoints are loop registers, the rest
 odd-pixel output registers. Three placements with the same quantizer RTL
-read -0.342, -0.498 and -0.464 ns. The loop does not fit its budget in the
-placed or the routed layout.
+read -0.342, -0.498 and -0.464 ns, so the share copy did not measurably
+shorten the loop. Placement at a target density of 0.90 instead of 0.75
+keeps each quantizer's cells closer together, and the repair at global
+routing (section 17) works on estimates fitted to the extraction. Release-38
+still misses setup by 0.545 ns at sign-off, on 174 endpoints that all lie in
+the quantizers (136 loop registers and 38 odd-pixel output registers), so the
+loop does not fit its budget in the routed layout.
 
 12.7 Lane handoff and line-error path
 -------------------------------------
 
 The handoff from one lane to the next spans three clocks, including the
-crossing of the bus channel between lanes 1 and 2, which is 226 um high. The
-above register of lane 1 sits on the north side of the bus channel and the
-transport register of lane 2 on its south side, so the crossing has a full
-period. The line-error write path from lane 3 to the buffer on the north edge
-is about 1,050 um long. It is latency-tolerant, and its two pipeline registers
+crossing of the bus channel between lanes 1 and 2, which is 199.81 um high.
+The plan put the above register of lane 1 on the north side of the bus channel
+and the transport register of lane 2 on its south side, so that the crossing
+has a full period. In
+release-38 the placer put the above register of lane 1 at the south edge of
+the bus channel (centroid at y = 532.0 um) and the transport register of lane
+2 just south of it (y = 497.7 um), so the crossing falls inside lane 1, in the
+stages before its above register, and the handoff itself is short. The line-error write path from lane 3 to the
+buffer on the north edge is latency-tolerant, and its two pipeline registers
 give each of its three segments a full period.
 
 13 Floorplan
@@ -898,11 +944,12 @@ give each of its three segments a full period.
 ------------
 
 The outline is 2:1 with the long side north, at 50% starting utilization. It
-is derived from the measured cell and macro area of the synthesized netlist
-of the frozen RTL, as the floorplan stage computes it, in the following table.
-Each flip-flop is counted at the size of its scan twin, and one hold delay
-cell (``sg13g2_dlygate4sd3_1``) is budgeted for each SRAM data and address
-input that logic drives.
+is derived from the measured cell and macro area of the synthesized netlist,
+as the floorplan stage computes it on every run. The derivation is given in
+the following table with the figures of release-38. Each flip-flop is counted
+at the size of its scan twin, and one hold delay cell
+(``sg13g2_dlygate4sd3_1``) is budgeted for each SRAM data and address input
+that logic drives.
 
 +--------------------------+----------------------------------------------------------+--------------------+
 | Item                     | Derivation                                               | Value              |
@@ -911,22 +958,26 @@ input that logic drives.
 +--------------------------+----------------------------------------------------------+--------------------+
 | 512 x 16 macros          | 4 x 402.61 um x 219.77 um = 4 x 88,482 um2               | 353,928 um2        |
 +--------------------------+----------------------------------------------------------+--------------------+
-| Cells                    | 29,948 cells after synthesis with tie cells and without  | 443,648 um2        |
-|                          | buffers, 3,332 of them flip-flops at scan size           |                    |
+| Cells                    | 29,917 cells after synthesis with tie cells and without  | 444,662 um2        |
+|                          | buffers, 3,340 of them flip-flops at scan size           |                    |
 +--------------------------+----------------------------------------------------------+--------------------+
 | Hold cell budget         | 386 SRAM inputs x 16.33 um2                              | 6,303 um2          |
 +--------------------------+----------------------------------------------------------+--------------------+
-| Core at 50% utilization  | (1,107,177 + 449,951) um2 / 0.5                          | 3.114 mm2          |
+| Core at 50% utilization  | (1,107,177 + 450,965) um2 / 0.5                          | 3.116 mm2          |
 +--------------------------+----------------------------------------------------------+--------------------+
-| Core outline at 2:1      | Height sqrt(3.114 mm2 / 2) rounded to 330 rows of        | 2,494.56 x         |
+| Core outline at 2:1      | Height sqrt(3.116 mm2 / 2) rounded to 330 rows of        | 2,494.56 x         |
 |                          | 3.78 um, width to 0.48 um sites for a 2:1 die            | 1,247.40 um        |
 +--------------------------+----------------------------------------------------------+--------------------+
 | Die                      | Core with a margin of 15.36 um east and west and 7.56 um | 2,525.28 x         |
 |                          | north and south                                          | 1,262.52 um        |
 +--------------------------+----------------------------------------------------------+--------------------+
 
-The starting utilization on this core is 50.04%. The outline is locked at RTL
-freeze. The plan's estimate of about 30,000 instances at 0.49 mm2 gave 2,530 x
+The starting utilization on this core is 50.07%. The outline was locked at RTL
+freeze, when the cell area with scan and hold cells was 449,951 um2 (3,332
+flip-flops) at 50.04%. The revised RTL with the lane share copies measures
+1,014 um2 more, less than the step of one row in the derivation, so the
+outline is unchanged.
+The plan's estimate of about 30,000 instances at 0.49 mm2 gave 2,530 x
 1,265 um for the core, within 1.5% of the measured outline.
 
 13.2 Macro stack
@@ -935,73 +986,182 @@ freeze. The plan's estimate of about 30,000 instances at 0.49 mm2 gave 2,530 x
 The data flow sets the placement, from west to east within each lane and from
 north to south across the lanes. The west column holds the four target buffers
 and the east column the four residue buffers, stacked in lane order. Lanes 0
-and 1 face each other across a pin channel, and so do lanes 2 and 3. The
-macros of lanes 0 and 3 sit on the north and south edges of the core. With pin
-channels of 80 um, the rows are as given in the following table.
+and 1 face each other across a pin channel, and so do lanes 2 and 3, so the
+upper macro of each pair is placed in R0 with its pins south and the lower one
+in MX with its pins north. The macros of lanes 0 and 3 sit on the north and
+south edges of the core, and the bus channel between lanes 1 and 2 takes the
+rest of the height. The macros as placed in release-38 are given in the
+following table, in die coordinates.
 
-+--------------------------------+----------------------+-------------+-----------------+------------------------+
-| Row, north to south            | West column          | East column | Orientation     | y range in the core    |
-+================================+======================+=============+=================+========================+
-| Lane 0 macros                  | u_tgt_0              | u_res_0     | R0, pins south  | 1,045.2 to 1,265.0 um  |
-+--------------------------------+----------------------+-------------+-----------------+------------------------+
-| Pin channel of lanes 0 and 1   | Read-data registers, |             |                 | 965.2 to 1,045.2 um    |
-|                                | hold cells           |             |                 |                        |
-+--------------------------------+----------------------+-------------+-----------------+------------------------+
-| Lane 1 macros                  | u_tgt_1              | u_res_1     | MX, pins north  | 745.5 to 965.2 um      |
-+--------------------------------+----------------------+-------------+-----------------+------------------------+
-| Bus channel                    | Fabric bus, lane 1   |             |                 | 519.5 to 745.5 um      |
-|                                | to lane 2 handoff    |             |                 |                        |
-+--------------------------------+----------------------+-------------+-----------------+------------------------+
-| Lane 2 macros                  | u_tgt_2              | u_res_2     | R0, pins south  | 299.8 to 519.5 um      |
-+--------------------------------+----------------------+-------------+-----------------+------------------------+
-| Pin channel of lanes 2 and 3   | Read-data registers, |             |                 | 219.8 to 299.8 um      |
-|                                | hold cells           |             |                 |                        |
-+--------------------------------+----------------------+-------------+-----------------+------------------------+
-| Lane 3 macros                  | u_tgt_3              | u_res_3     | MX, pins north  | 0 to 219.8 um          |
-+--------------------------------+----------------------+-------------+-----------------+------------------------+
++-----------+-----------------+--------------+--------+------------------------+------------------------+
+| Instance  | Macro           | Orientation  | Pins   | x range                | y range                |
++===========+=================+==============+========+========================+========================+
+| u_tgt_0   | 512 x 32        | R0           | South  | 15.36 to 700.85 um     | 1,031.94 to 1,251.71 um|
++-----------+-----------------+--------------+--------+------------------------+------------------------+
+| u_lerr    | 512 x 32        | R0           | South  | 1,341.60 to 2,027.09 um| 1,031.94 to 1,251.71 um|
++-----------+-----------------+--------------+--------+------------------------+------------------------+
+| u_res_0   | 512 x 16        | R0           | South  | 2,107.20 to 2,509.81 um| 1,031.94 to 1,251.71 um|
++-----------+-----------------+--------------+--------+------------------------+------------------------+
+| u_tgt_1   | 512 x 32        | MX           | North  | 15.36 to 700.85 um     | 729.54 to 949.31 um    |
++-----------+-----------------+--------------+--------+------------------------+------------------------+
+| u_res_1   | 512 x 16        | MX           | North  | 2,107.20 to 2,509.81 um| 729.54 to 949.31 um    |
++-----------+-----------------+--------------+--------+------------------------+------------------------+
+| u_tgt_2   | 512 x 32        | R0           | South  | 15.36 to 700.85 um     | 309.96 to 529.73 um    |
++-----------+-----------------+--------------+--------+------------------------+------------------------+
+| u_res_2   | 512 x 16        | R0           | South  | 2,107.20 to 2,509.81 um| 309.96 to 529.73 um    |
++-----------+-----------------+--------------+--------+------------------------+------------------------+
+| u_tgt_3   | 512 x 32        | MX           | North  | 15.36 to 700.85 um     | 7.56 to 227.33 um      |
++-----------+-----------------+--------------+--------+------------------------+------------------------+
+| u_res_3   | 512 x 16        | MX           | North  | 2,107.20 to 2,509.81 um| 7.56 to 227.33 um      |
++-----------+-----------------+--------------+--------+------------------------+------------------------+
 
-The bus channel is 1,265 - 4 x 219.77 - 2 x 80 = 226 um high. Each 10 um added
-to both pin channels takes 20 um from it, so channels of 90 um leave 206 um.
+The macro corners snap to the 3.78 um placement rows, counted from the south
+edge of the core, and each pin channel keeps at least 80 um. The rows that
+result are given in the following table.
 
-The middle region between the columns is 2,530 - 685.49 - 402.61 = 1,442 um
-wide. The line-error buffer sits in R0 on its north edge at the east end, with
-its pins south toward lane 0. The lane datapaths sit in the middle region at
-the height of their own macros, lane 0 at the top. Lane 3's line-error writes
-travel north through pipeline registers. The distributor sits at the north
-edge west of the line-error buffer, and the collector at the south edge next
-to the residue column.
++--------------------------------+----------------------------------------+--------------------------+-----------+
+| Row, north to south            | Content                                | y range                  | Height    |
++================================+========================================+==========================+===========+
+| Lane 0 macros and u_lerr       |                                        | 1,031.94 to 1,251.71 um  | 219.77 um |
++--------------------------------+----------------------------------------+--------------------------+-----------+
+| Pin channel of lanes 0 and 1   | Read-data registers, hold cells        | 949.31 to 1,031.94 um    | 82.63 um  |
++--------------------------------+----------------------------------------+--------------------------+-----------+
+| Lane 1 macros                  |                                        | 729.54 to 949.31 um      | 219.77 um |
++--------------------------------+----------------------------------------+--------------------------+-----------+
+| Bus channel                    | Fabric bus, lane 1 to lane 2 handoff   | 529.73 to 729.54 um      | 199.81 um |
++--------------------------------+----------------------------------------+--------------------------+-----------+
+| Lane 2 macros                  |                                        | 309.96 to 529.73 um      | 219.77 um |
++--------------------------------+----------------------------------------+--------------------------+-----------+
+| Pin channel of lanes 2 and 3   | Read-data registers, hold cells        | 227.33 to 309.96 um      | 82.63 um  |
++--------------------------------+----------------------------------------+--------------------------+-----------+
+| Lane 3 macros                  |                                        | 7.56 to 227.33 um        | 219.77 um |
++--------------------------------+----------------------------------------+--------------------------+-----------+
+
+The bus channel is 1,247.40 - 4 x 219.77 - 2 x 82.63 - 3.25 = 199.81 um high,
+where 3.25 um are left between lane 0's macros and the north edge of the core
+by the row grid. The macro stage stops if the bus channel is below 150 um. The
+plan's core of 1,265 um would have left 226 um.
+
+The middle region between the columns is 2,107.20 - 700.85 = 1,406.35 um wide,
+and no cell row lies within the 10 um halo of a macro. The line-error buffer
+sits in R0 on the north edge of the middle region, 80.11 um west of u_res_0,
+with its pins south toward lane 0. The read-data registers of every target
+buffer lie in its pin channel along the pin edge of the macro, within 14 um of
+it. The placer sets the units in the middle region as given in the following
+table (centroids of their standard cells in release-38).
+
++----------------------------+------------------------+-----------------+---------------------+
+| Unit                       | Instance               | Cells           | Centroid x, y (um)  |
++============================+========================+=================+=====================+
+| Input distributor          | u_dist                 | 1,981           | 847, 1,117          |
++----------------------------+------------------------+-----------------+---------------------+
+| Configuration decoder      | u_cfg                  | 375             | 811, 991            |
++----------------------------+------------------------+-----------------+---------------------+
+| Sequencer                  | u_seq                  | 479             | 1,537, 988          |
++----------------------------+------------------------+-----------------+---------------------+
+| Lane 0, quantizer          | u_lane_0/u_quantizer   | 4,583           | 1,393, 914          |
++----------------------------+------------------------+-----------------+---------------------+
+| Lane 0, other stages       | u_lane_0               | 2,239           | 1,075, 973          |
++----------------------------+------------------------+-----------------+---------------------+
+| Lane 1, quantizer          | u_lane_1/u_quantizer   | 4,518           | 976, 746            |
++----------------------------+------------------------+-----------------+---------------------+
+| Lane 1, other stages       | u_lane_1               | 2,243           | 867, 735            |
++----------------------------+------------------------+-----------------+---------------------+
+| Lane 2, quantizer          | u_lane_2/u_quantizer   | 4,518           | 965, 349            |
++----------------------------+------------------------+-----------------+---------------------+
+| Lane 2, other stages       | u_lane_2               | 2,223           | 1,019, 334          |
++----------------------------+------------------------+-----------------+---------------------+
+| Lane 3, quantizer          | u_lane_3/u_quantizer   | 4,700           | 1,382, 480          |
++----------------------------+------------------------+-----------------+---------------------+
+| Lane 3, other stages       | u_lane_3               | 2,229           | 1,336, 478          |
++----------------------------+------------------------+-----------------+---------------------+
+| Line-error path            | u_line_error           | 298             | 1,637, 956          |
++----------------------------+------------------------+-----------------+---------------------+
+| Output collector           | u_coll                 | 2,921           | 1,885, 138          |
++----------------------------+------------------------+-----------------+---------------------+
+| Fabric stage 1 registers   | u_fab                  | 288 flip-flops  | 1,208, 633          |
++----------------------------+------------------------+-----------------+---------------------+
+| Fabric stage 2 registers   | u_fab                  | 288 flip-flops  | 1,341, 633          |
++----------------------------+------------------------+-----------------+---------------------+
+
+The distributor, the decoder and the sequencer sit at the north edge west of
+the line-error buffer, and the collector at the south edge next to the
+residue column, as planned. Lanes 0 to 2 sit at the height of their own
+macros or pin channels. Lane 3 does not: the placer put its logic at about
+y = 480 um, beside lane 2's macros and north of lane 2's quantizer, so its
+read-data registers in the lower pin channel lie about 240 um south of its
+base stage. The paths out of those registers met setup with +0.509 ns at the
+slow corner, and lane 3's line-error writes travel about 550 um north to the
+buffer (release-38).
+The counts include the repair buffers that the flow placed inside each unit.
 
 13.3 Pins
 ---------
 
-Pins follow the interfaces, as given in the following table.
+Pins follow the interfaces, as placed in release-38 and given in the following
+table.
 
-+--------+-------+------------------------+----------------------------+-----------------+------------------------+
-| Edge   | Pins  | Interfaces             | Place                      | Layers          | Span at a pitch of two |
-|        |       |                        |                            |                 | tracks                 |
-+========+=======+========================+============================+=================+========================+
-| North  | 133   | Pixel stream, clk,     | Above the distributor,     | Metal2, Metal4  | 67 x 0.96 um = 64 um   |
-|        |       | rst_n                  | west of u_lerr, clk at the |                 |                        |
-|        |       |                        | centre                     |                 |                        |
-+--------+-------+------------------------+----------------------------+-----------------+------------------------+
-| South  | 138   | Residue and bit-plane  | Above the collector        | Metal2, Metal4  | 69 x 0.96 um = 66 um   |
-|        |       | streams, test          |                            |                 |                        |
-+--------+-------+------------------------+----------------------------+-----------------+------------------------+
-| West   | 291   | Fabric in, fab_clk,    | Bus channel                | Metal3, Metal5  | 146 x 0.84 um = 123 um |
-|        |       | fab_rst_n              |                            |                 |                        |
-+--------+-------+------------------------+----------------------------+-----------------+------------------------+
-| East   | 289   | Fabric out             | Bus channel                | Metal3, Metal5  | 145 x 0.84 um = 122 um |
-+--------+-------+------------------------+----------------------------+-----------------+------------------------+
++--------+-------+-----------------------------+------------------------------+----------------------------+
+| Edge   | Pins  | Interfaces                  | Span                         | Layer                      |
++========+=======+=============================+==============================+============================+
+| North  | 133   | Pixel stream, rst_n, clk    | x 713.28 to 1,329.12 um, clk | Metal2, clk on Metal4      |
+|        |       |                             | at 1,262.88 um               |                            |
++--------+-------+-----------------------------+------------------------------+----------------------------+
+| South  | 138   | Test, residue and bit-plane | x 1,406.40 to 2,094.72 um    | Metal2                     |
+|        |       | streams                     |                              |                            |
++--------+-------+-----------------------------+------------------------------+----------------------------+
+| West   | 291   | Fabric in, fab_clk,         | y 540.12 to 719.04 um,       | Metal3, fab_clk on Metal5  |
+|        |       | fab_rst_n                   | fab_clk at 619.08 um         |                            |
++--------+-------+-----------------------------+------------------------------+----------------------------+
+| East   | 289   | Fabric out                  | y 540.12 to 719.04 um        | Metal3                     |
++--------+-------+-----------------------------+------------------------------+----------------------------+
+
+The pins of an edge are spread evenly over their interval and snapped to the
+routing tracks, 0.48 um apart on the north and south edges and 0.42 um apart
+on the west and east edges. The pixel pins lie above the distributor, from
+the west end of the middle region to 10 um short of the line-error buffer,
+with 10 um kept free on each side of ``clk`` at the centre of the edge. The
+test pins and then the residue and bit-plane pins, lane by lane, lie in the
+east half of the middle region above the collector. Bit n of the fabric bus
+enters and leaves at one height within the bus channel, so each bit runs on a
+straight line from west to east, and ``fab_clk`` enters in the middle of the
+bus. The clock tree stage moves ``clk`` to Metal4 and ``fab_clk`` to Metal5
+in place, so that each trunk leaves its pin on a trunk layer.
 
 13.4 Routing and power grid
 ---------------------------
 
-Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 straps and
-TopMetal1 straps, with the supply pins on TopMetal1, and TopMetal2 is left to
-the chip. The Metal5 straps cross the vertical Metal4 supply pins of the SRAMs
-(``VDD!``, ``VDDARRAY!``, ``VSS!``). An SRAM row is 219.77 um high and holds
-523 Metal5 tracks at 0.42 um. The strap pitch must leave at least 70% of them,
+Signals are routed on Metal2 to Metal5, and on Metal1 only where the router
+reaches a cell pin. The upper levels of the clock tree are routed on Metal4
+and Metal5. The grid uses
+Metal1 rails, Metal5 straps and TopMetal1 straps, with the supply pins on
+TopMetal1, and TopMetal2 is left to the chip. The Metal5 straps cross the
+vertical Metal4 supply pins of the SRAMs (``VDD!``, ``VDDARRAY!``, ``VSS!``),
+which all join the core supply. An SRAM row is 219.77 um high and holds 523
+Metal5 tracks at 0.42 um. The strap pitch must leave at least 70% of them,
 366 tracks, free for the bus and the clock trunks that cross the SRAM strips.
+The grid as built in release-38 is given in the following table.
+
++------------+-----------------------------------------+----------+------------------------------------+
+| Layer      | Shapes                                  | Width    | Pitch                              |
++============+=========================================+==========+====================================+
+| Metal1     | VDD and VSS rails along every row       | 0.44 um  | 3.78 um, the row height            |
++------------+-----------------------------------------+----------+------------------------------------+
+| Metal5     | Horizontal straps over each SRAM, tied  | 2.00 um  | 40 um for each net, VDD and VSS    |
+|            | to its Metal4 pins and to TopMetal1     |          | 20 um apart                        |
++------------+-----------------------------------------+----------+------------------------------------+
+| TopMetal1  | 33 VDD and 33 VSS vertical straps over  | 2.20 um  | 75.6 um for each net, VDD and VSS  |
+|            | the whole die height, tied to the rails |          | 37.8 um apart, first VSS at x =    |
+|            | and the SRAM straps, and the supply     |          | 28.96 um                           |
+|            | pins of the block                       |          |                                    |
++------------+-----------------------------------------+----------+------------------------------------+
+
+The Metal5 straps leave 86.9% of the Metal5 tracks over the SRAMs free
+(release-38, power grid stage). The chip feeds each supply from TopMetal2
+straps that cross the TopMetal1 straps in four rows, at y = 157.81, 473.44,
+789.08 and 1,104.70 um, which gives 132 feed points for each net. The static
+IR drop is computed with the supply fed at these points and reads
+0.160% on VDD and 0.145% on VSS (release-38), against the limit of 2% for each rail.
 
 14 Clocking
 ===========
@@ -1021,6 +1181,78 @@ registers at the slow corner, which the SRAM read of section 12.4 needs. The
 the slow corner, so the tree is built to about 0.2 ns of slew at the slow
 corner. The tree balances the gated and the ungated port registers of each
 interface, which are held to the port skew rule of section 15.
+
+The tree as built in release-38 is given in the following table.
+
++------------------------+------------------------------------------------------------------------+
+| Part                   | Cells                                                                  |
++========================+========================================================================+
+| clk trunk              | A root buffer 30 um below the pin, a hub in the bus channel and three  |
+|                        | branch buffers on the spine, one in each pin channel and one in the    |
+|                        | bus channel, all sg13g2_buf_16                                         |
++------------------------+------------------------------------------------------------------------+
+| clk taps               | Eight sg13g2_buf_16 at the west, centre and east of the branches. The  |
+|                        | east tap of the bus channel branch had no sinks and was left out.      |
++------------------------+------------------------------------------------------------------------+
+| SRAM clock branches    | Five branch buffers, four with a repeater halfway, each driving a read |
+|                        | and a write clock driver (sg13g2_buf_8) next to the macro pins of its  |
+|                        | group (u_tgt_0 and u_tgt_1, u_res_0 and u_res_1, u_lerr, u_tgt_2 and   |
+|                        | u_tgt_3, u_res_2 and u_res_3)                                          |
++------------------------+------------------------------------------------------------------------+
+| fab_clk trunk          | A root buffer at the west edge of the core and one tap, since all six  |
+|                        | fab_clk sinks (two clock gates, two valid registers, two synchronizer  |
+|                        | stages) lie in the west half                                           |
++------------------------+------------------------------------------------------------------------+
+| Trunk rule             | 24 trunk buffers and 12 trunk nets on the rule CRAKE_CLOCK_TRUNK       |
++------------------------+------------------------------------------------------------------------+
+| Leaf trees             | Built below 8 register root buffers and the 20 clock gates, with       |
+|                        | clusters of at most 8 sinks within 50 um. 15 clock nets longer than    |
+|                        | 300 um were split by a buffer at their far loads.                      |
++------------------------+------------------------------------------------------------------------+
+| Balancing chains       | 292 sg13g2_buf_2, 182 in front of tree roots to match the latest mean  |
+|                        | arrival of each clock and 110 in front of the SRAM clock drivers       |
++------------------------+------------------------------------------------------------------------+
+
+The figures of the tree on the routed and extracted layout of release-38 are
+given in the following table.
+
++------------------------------------+---------------------------+---------------------------+---------------------------+
+| Figure                             | Slow                      | Typical                   | Fast                      |
++====================================+===========================+===========================+===========================+
+| clk insertion delay, mean (range)  | 2.227 ns (1.880 to 2.522) | 1.360 ns (1.152 to 1.538) | 0.918 ns (0.782 to 1.044) |
++------------------------------------+---------------------------+---------------------------+---------------------------+
+| clk skew between registers         | 0.642 ns                  | 0.386 ns                  | 0.262 ns                  |
++------------------------------------+---------------------------+---------------------------+---------------------------+
+| fab_clk insertion delay, mean      | 1.301 ns (1.128 to 1.324) | 0.809 ns (0.707 to 0.825) | 0.551 ns (0.485 to 0.563) |
+| (range)                            |                           |                           |                           |
++------------------------------------+---------------------------+---------------------------+---------------------------+
+| Port registers from the mean       | 0.210 ns (pixel input)    | 0.119 ns                  | 0.072 ns                  |
+| arrival of their clock, worst      |                           |                           |                           |
++------------------------------------+---------------------------+---------------------------+---------------------------+
+| SRAM read clock ahead of its       | 0.359 ns (u_lerr) to      | 0.230 to 0.418 ns         | 0.163 to 0.268 ns         |
+| registers                          | 0.701 ns                  |                           |                           |
++------------------------------------+---------------------------+---------------------------+---------------------------+
+| Register clock-pin slew, worst     |                           | 86.4 ps                   |                           |
++------------------------------------+---------------------------+---------------------------+---------------------------+
+
+The insertion delays, skews, port skews and SRAM leads come from the
+project's clock report, and sign-off read the same port skews. The clock-pin
+slew is sign-off's own figure. The trunk report found 1,360.98 um of trunk on Metal4 and
+4,505.60 um on Metal5 under the trunk rule, and five faults. Four are
+pin-access stubs of 0.5 to 2 um on Metal2 and Metal3. The fifth is a 529 um
+segment of the lower east SRAM clock branch (``clk_sram_lower_east_repeater_out``)
+routed on Metal3, which breaks the trunk rule.
+
+These figures are of an incomplete layout. In release-38 three ``clk`` trunk
+nets are open where the router joins a trunk buffer's input
+(``clk_trunk_root_out`` at ``clk_trunk_hub``, ``clk_trunk_hub_out`` at
+``clk_trunk_lower``, ``clk_trunk_bus_out`` at ``clk_tap_bus_west``), with
+minimum-area markers on Metal4 and Metal5 at or next to the same places. Sign-off failed
+routing, DRC, LVS and parasitics on them, and the extraction holds partial
+parasitics for these nets. The project's clock slew script stops on such nets,
+so the slew at every pin of the tree was not measured on release-38. On
+release-36, whose trunk had no open net, the worst was 0.210 ns at the slow
+corner.
 
 15 Corners and sign-off
 =======================
@@ -1074,29 +1306,88 @@ no separate flat run is made.
 
 The plan estimated about 30,000 instances, of which about 3,000 are scan
 flip-flops. The first synthesis of the full RTL by Yosys with the flow's
-settings (hierarchical, ABC area script) gave 25,429 cells, and its first
-placement 33,675 cells. The synthesis and placement of the current RTL by the
-flow give the figures in the following table.
+settings (hierarchical, ABC area script) gave 25,429 cells. The synthesized,
+placed and routed sizes of release-38 are given in the following table.
 
-+-----------------------------+-------------------+-------------------+
-| Item                        | After synthesis   | After placement   |
-+=============================+===================+===================+
-| Cells, SRAM macros included | 26,021            | 37,951            |
-+-----------------------------+-------------------+-------------------+
-| SRAM macros                 | 9                 | 9                 |
-+-----------------------------+-------------------+-------------------+
-| Flip-flops                  | 3,333             | 3,333             |
-+-----------------------------+-------------------+-------------------+
-| Clock gates                 | 20                | 20                |
-+-----------------------------+-------------------+-------------------+
-| Buffers                     | 1,240             | 7,999             |
-+-----------------------------+-------------------+-------------------+
-| Tie cells                   | 42                | 5,222             |
-+-----------------------------+-------------------+-------------------+
++-----------------------------+-------------------+-------------------+-------------------+
+| Item                        | After synthesis   | After placement   | Routed            |
++=============================+===================+===================+===================+
+| Cells, SRAM macros included | 25,960            | 37,370            | 40,938            |
++-----------------------------+-------------------+-------------------+-------------------+
+| SRAM macros                 | 9                 | 9                 | 9                 |
++-----------------------------+-------------------+-------------------+-------------------+
+| Flip-flops                  | 3,340             | 3,340             | 3,340             |
++-----------------------------+-------------------+-------------------+-------------------+
+| Clock gates                 | 20                | 20                | 20                |
++-----------------------------+-------------------+-------------------+-------------------+
+| Buffers and inverters       | 4,222             | 10,446            | 11,953            |
++-----------------------------+-------------------+-------------------+-------------------+
+| Delay cells                 | 0                 | 0                 | 1,377             |
++-----------------------------+-------------------+-------------------+-------------------+
+| Tie cells                   | 42                | 5,228             | 5,219             |
++-----------------------------+-------------------+-------------------+-------------------+
+| Antenna diodes              | 0                 | 0                 | 693               |
++-----------------------------+-------------------+-------------------+-------------------+
 
 The floorplan stage replaces the synthesis buffers and adds one tie cell for
-each tied pin, and placement adds the repair buffers. The measured counts lie
-within the range of the planned size, so the planned 30,000 instances stand.
-The requirements give about 30,000 instances. The sign-off limits set a
+each tied pin, placement adds the repair buffers, and the clock tree, hold
+repair and antenna repair add the rest. The routed count leaves out fill
+cells. The requirements give about 30,000 instances. The sign-off limits set a
 ceiling of 60,000 cells, twice that estimate, and the synthesized netlist may
 have at most 1.5 times the ceiling.
+
+17 Implementation
+=================
+
+The flow runs OpenROAD-flow-scripts for synthesis and the project's own Tcl
+stages from the floorplan on. The stages and the settings that decide the
+layout are given in the following table.
+
++--------------------+-----------------------------------------------------------------------------+
+| Stage              | Work and settings                                                           |
++====================+=============================================================================+
+| Synthesis          | Hierarchical, ABC area script, so each lane keeps its own share copy        |
++--------------------+-----------------------------------------------------------------------------+
+| Floorplan          | Outline from the cell area (section 13.1), macros, pins, scan insertion and |
+|                    | the power grid (sections 13.2 to 13.4)                                      |
++--------------------+-----------------------------------------------------------------------------+
+| Placement          | Timing-driven global placement at a target density of 0.90, electrical and  |
+|                    | setup repair on the platform's layer RC                                     |
++--------------------+-----------------------------------------------------------------------------+
+| Scan stitching     | Nine chains by location, one of them on fab_clk (section 9)                 |
++--------------------+-----------------------------------------------------------------------------+
+| Clock tree         | Trunks, leaf trees and balancing (section 14), read clock lead target of    |
+|                    | 0.6 ns, setup repair with a 0.6 ns margin, hold repair with a 0.04 ns       |
+|                    | margin, a delay cell at each reset synchronizer and scan chain head         |
++--------------------+-----------------------------------------------------------------------------+
+| Global route       | Layer RC fitted to the kit's extraction. Two passes, each repairing slew    |
+|                    | and capacitance (30% margin), setup by sizing, swaps, clones and load       |
+|                    | splits (0.05 ns margin) and hold (0.10 ns margin), with the SRAM inputs     |
+|                    | held to 0.45 ns. Antenna repair on the global routes.                       |
++--------------------+-----------------------------------------------------------------------------+
+| Detailed route     | Fill, routing, then antenna rounds (diodes only, and the router again on    |
+|                    | what changed) until no net breaks the rule or three rounds are spent.       |
+|                    | Extraction at the three corners.                                            |
++--------------------+-----------------------------------------------------------------------------+
+| ECO                | Up to three incremental rounds that repair hold, slew, capacitance, SRAM    |
+|                    | inputs over 0.45 ns and antennas. Unchanged cells stay in place, and only   |
+|                    | the nets of new, resized or moved cells are routed again.                   |
++--------------------+-----------------------------------------------------------------------------+
+| Final              | Database, netlist, SPEF at the three corners and GDS                        |
++--------------------+-----------------------------------------------------------------------------+
+
+Several of these settings are not stock values, for the reasons that follow.
+A target density of 0.90 keeps each quantizer's cells closer together. On the
+revised RTL, setup at global routing read -0.695 ns at 0.90 against -0.879 ns
+at 0.75, and 0.95 gave no more. The platform's layer RC overstates the
+capacitance of the quantizers' short nets at global routing by about a
+quarter, so no setup repair was judged there in release-36. The values fitted
+to the kit's extraction of release-36's routed layout read within 4% of the
+extraction on those nets, and setup is now repaired at global routing, where
+new cells still get routes of their own. The ECO does not repair setup,
+because sizing on the extracted layout gained 0.10 ns and lost it and 0.10 ns
+more once the resized cells were routed again. An ECO round that routed every
+net again lost 0.12 ns against the route in release-36 and left ten nets over
+the antenna rule, so a round now routes only the nets that it touched. The
+trials behind these choices are recorded in the run record "Repair at global
+route and the incremental ECO".
