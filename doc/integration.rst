@@ -7,11 +7,15 @@ Crake-DTH integration notes
 
 Crake-DTH sits between the frame reader to the north, the output channel to
 the south, the video input block to the west and the memory controller to the
-east. It is one flat level of about 2,560 x 1,280 um with the long side north.
-The pixel stream enters on the north edge, the residue and bit-plane streams
-and the test pins leave on the south edge, and the fabric write bus enters on
-the west edge and leaves on the east edge at the height of the bus channel.
-The pin order is given by the block's LEF.
+east. It is one flat level with a die of 2,525.28 x 1,262.52 um, the long side
+north. The pixel stream enters on the north edge, the residue and bit-plane
+streams and the test pins leave on the south edge, and the fabric write bus
+enters on the west edge and leaves on the east edge at the height of the bus
+channel, each bit at one height on both edges. The signal pins are on Metal2
+on the north and south edges and on Metal3 on the west and east edges, with
+``clk`` on Metal4 and ``fab_clk`` on Metal5. Their spans on each edge, as
+placed in release-38, are given in the Crake-DTH specification, section 13.3,
+and the exact pin shapes in the block's LEF.
 
 2 Clocks
 ========
@@ -24,28 +28,41 @@ the chip constraints can declare them as asynchronous groups. Each clock pin
 drives a trunk inside the block, and the block's clock latency is given in its
 Liberty view. In shift mode both clocks run at 25 MHz.
 
+The insertion delay from each clock pin to the registers, measured on the
+routed and extracted layout of release-38 by the project's clock report, is
+given in the following table. Each figure is the mean of the registers of
+the clock, with their range in parentheses.
+
++-------------+------------------------------+------------------------------+------------------------------+
+| Clock       | Slow corner                  | Typical corner               | Fast corner                  |
++=============+==============================+==============================+==============================+
+| clk         | 2.227 ns (1.880 to 2.522)    | 1.360 ns (1.152 to 1.538)    | 0.918 ns (0.782 to 1.044)    |
++-------------+------------------------------+------------------------------+------------------------------+
+| fab_clk     | 1.301 ns (1.128 to 1.324)    | 0.809 ns (0.707 to 0.825)    | 0.551 ns (0.485 to 0.563)    |
++-------------+------------------------------+------------------------------+------------------------------+
+
 3 Resets and sequencing
 =======================
 
 The resets ``rst_n`` and ``fab_rst_n`` are active low and may be asserted and
-released asynchronously. Each is synchronized inside the block on both edges
-through three stages. The port registers leave and enter reset one clock ahead
-of the logic behind them, so no port takes a transfer while that logic is in
-reset. A reset must stay low for at least 4 periods of its own clock, as
-derived in the Crake-DTH specification, section 8.3, and its clock must run
-during that time, because the block clears its registers synchronously. The
-two resets are independent and need no order at power-up or later.
+released asynchronously. Each is synchronized inside the block on both edges,
+``rst_n`` through three stages and ``fab_rst_n`` through two. The port
+registers leave and enter reset one clock ahead of the logic behind them, so
+no port takes a transfer while that logic is in reset. A reset must stay low
+for at least 4 periods of its own clock, as derived in the Crake-DTH
+specification, section 8.3, and its clock must run during that time, because
+the block clears its registers synchronously. The two resets are independent
+and need no order at power-up or later.
 
 After ``rst_n`` is sampled low, ``pix_in_ready`` and the output valids fall
 just after the second edge that follows, and the pixel beats taken up to then
-are lost. After
-``rst_n`` is released the engine is idle. The first beat that it accepts comes
-three clocks after the release is sampled, and pixel beats are discarded until
-a configuration beat arrives. After ``fab_rst_n`` is released, the first bus
-beat taken is the one sampled at the second ``fab_clk`` edge after the release
-is sampled. Earlier beats are dropped, because the bus has no ready. The
-edge-by-edge timing is given in the Crake-DTH interface specification, section
-7.
+are lost. After ``rst_n`` is released the engine is idle. The first beat that
+it accepts comes three clocks after the release is sampled, and pixel beats
+are discarded until a configuration beat arrives. After ``fab_rst_n`` is
+released, the first bus beat taken is the one sampled at the second
+``fab_clk`` edge after the release is sampled. Earlier beats are dropped,
+because the bus has no ready. The edge-by-edge timing is given in the
+Crake-DTH interface specification, section 7.
 
 4 Port timing
 =============
@@ -105,10 +122,15 @@ TopMetal2 lines above it are the chip's to meet. The block keeps its own
 static IR drop within 2% of the supply on each rail. That figure is the
 block's share only, and the chip-level drop adds to it.
 
-The block expects the chip to feed VDD and VSS from horizontal TopMetal2
-straps that cross every TopMetal1 supply pin in at least four rows, spread
-evenly over the block's height (about 316 um apart). The sign-off drop figure
-is computed with the supply fed at exactly those crossings.
+The supply pins are 33 VDD and 33 VSS straps on TopMetal1, 2.20 um wide and
+running over the whole die height. They alternate 37.8 um apart, with the
+first VSS strap centred at x = 28.96 um and the first VDD strap at
+x = 66.76 um. The block expects the chip to feed VDD and VSS from horizontal
+TopMetal2 straps that cross every one of these pins in at least four rows,
+spread evenly over the block's height. The sign-off drop figure is computed
+with the supply fed at the crossings of four rows at y = 157.81, 473.44,
+789.08 and 1,104.70 um, 132 points for each net, and reads 0.160%
+on VDD and 0.145% on VSS (release-38).
 
 10 Hand-off views
 =================
