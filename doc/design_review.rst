@@ -70,10 +70,10 @@ layout run.
 |          | affected.                                    |          |                                      |                                          |
 +----------+----------------------------------------------+----------+--------------------------------------+------------------------------------------+
 | R7       | A clock gate that drives eight scan flip-    | Serious  | The tree is built to about 0.2 ns at | Clock-pin slew at the typical corner at  |
-|          | flops over 100 um of wire gives 0.165 ns of  |          | the slow corner, and a clock gate    | sign-off, and the project's clock slew   |
-|          | clock slew at the typical corner, over the   |          | drives one buffer or at most four    | script at every tree pin, corner and     |
-|          | 150 ps limit at register clock pins. The     |          | clock pins. The 150 ps limit at the  | mode (release-38)                        |
-|          | plan had sized the tree against 0.5 ns only. |          | typical corner is stated.            |                                          |
+|          | flops over 100 um of wire gives 0.165 ns of  |          | the slow corner, and a clock gate    | sign-off (release-38), and the project's |
+|          | clock slew at the typical corner, over the   |          | drives one buffer or at most four    | clock slew script at every tree pin,     |
+|          | 150 ps limit at register clock pins. The     |          | clock pins. The 150 ps limit at the  | corner and mode (release-36, since it    |
+|          | plan had sized the tree against 0.5 ns only. |          | typical corner is stated.            | could not run on release-38)             |
 +----------+----------------------------------------------+----------+--------------------------------------+------------------------------------------+
 | R8       | At 1024 columns a stalled stream fills the   | Minor    | The claim is corrected. Sources must | The specification states the figure.     |
 |          | buffers after about 490 words, not after a   |          | sustain one beat per clock on        | test=stall_output exercises it.          |
@@ -138,10 +138,18 @@ The port registers lay within 0.199 ns of their interface's mean, inside the
 3% limits (R10).
 
 On release-36, built from a clean checkout with that split, the clock-pin slew
-at typical was 99.5 ps, which closes R7. Hold passed in both modes at every
-corner (worst +0.076 ns) with 460 hold cells after the tree, 94 of them on SRAM
-inputs (R6), and the port registers lay within 0.273 ns of their interface's
-mean, inside the 500 ps that the rule allows with macros (R10).
+at typical was 99.5 ps, which closed R7, and the project's clock slew script
+read 0.210 ns at worst at any pin of the tree, under 0.5 ns at every corner.
+
+On release-38 the clock-pin slew at typical was 86.4 ps at sign-off (R7). The
+clock slew script could not run on that layout, because three ``clk`` trunk
+nets are open and only partly extracted, so release-36 holds its last figure.
+Hold passed in both modes at every corner (worst +0.078 ns, shift mode at the
+fast corner), with 368 hold cells after the tree, 91 of them in front of 58
+SRAM inputs (R6). The port registers lay within 0.210 ns of their interface's
+mean at the slow corner (R10). Every bench run named in the tables of this
+document passed in the same sign-off run on the RTL and on the synthesized and
+final netlists, with 100% line and branch coverage.
 
 3 Second reading
 ================
