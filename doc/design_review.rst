@@ -122,15 +122,15 @@ The first clock tree run on the current RTL (runs cts-30 and grt-30 of the run
 table) gave the figures for R6, R7 and R10. For R6, hold repair added 344
 cells, 92 of them on 64 of the 386 SRAM data and address pins, and six
 endpoints still missed hold at slow by up to 31 ps after the tree. For R7, the
-slew at every tree pin stayed under 0.5 ns at every corner, but the collector's
-leaf cluster reached 193 ps at its register clock pins at the typical corner,
-over the 150 ps limit, so R7 is still open. For R10, the port registers of
-each interface lay within 0.068 to 0.138 ns of their mean clock arrival, inside
-the 3% limits.
+slew at every tree pin stayed under 0.5 ns at every corner, but the
+collector's leaf cluster reached 193 ps at its register clock pins at the
+typical corner, over the 150 ps limit, so R7 is still open. For R10, the port
+registers of each interface lay within 0.068 to 0.138 ns of their mean clock
+arrival, inside the 3% limits.
 
 On the routed and extracted layout of run full-33, every hold check passed at
-both corners and in both modes (worst +0.021 ns), with 354 hold cells after the
-tree, 95 of them on SRAM inputs (R6). The collector's leaf met the 150 ps
+both corners and in both modes (worst +0.021 ns), with 354 hold cells after
+the tree, 95 of them on SRAM inputs (R6). The collector's leaf met the 150 ps
 limit, but one read-data register of a target buffer reached 163 ps at typical
 on a tree level that ran about 800 um along the SRAM's pin edge, so R7 stayed
 open on that layout and the tree now splits clock wires longer than 300 um.
@@ -185,13 +185,14 @@ The fix of S1 added two pins on the south edge, which now has 138 pins.
 4 Review of the loop change
 ===========================
 
-The release-36 sign-off run failed setup in the quantizer loops, with its worst
-path starting at the configuration register. The RTL change that followed gives
-each lane its own registered copy of the share setting, one clock behind the
-configuration register, and checks with an immediate assertion that the copy
-equals the setting while the lane is busy. One engineer who did not write the
-change reviewed it from the requirements, the specification and the change
-alone, and worked the cases of the following table cycle by cycle.
+The release-36 sign-off run failed setup in the quantizer loops, with its
+worst path starting at the configuration register. The RTL change that
+followed gives each lane its own registered copy of the share setting, one
+clock behind the configuration register, and checks with an immediate
+assertion that the copy equals the setting while the lane is busy. One
+engineer who did not write the change reviewed it from the requirements, the
+specification and the change alone, and worked the cases of the following
+table cycle by cycle.
 
 +--------+--------------------------------+--------------------------------------+-----------+------------------------------------+
 | Case   | Case worked                    | Result                               | Verdict   | Covered by                         |

@@ -192,10 +192,10 @@ fast, so the chip should keep that much hold margin at the block's inputs.
 The run record "Hand-off model check" gives these figures.
 
 The functional models give ``scan_en`` and ``test_mode`` no arcs, since
-functional mode holds them at 0, and ``scan_in`` none, since it is a false path
-there. The shift models time every port with both clocks at 25 MHz. In them
-``scan_en`` and ``test_mode`` are free, so their arcs give the setup and hold
-for the entry to shift and the exit from it.
+functional mode holds them at 0, and ``scan_in`` none, since it is a false
+path there. The shift models time every port with both clocks at 25 MHz. In
+them ``scan_en`` and ``test_mode`` are free, so their arcs give the setup and
+hold for the entry to shift and the exit from it.
 
 The SDC files hold the derates of no corner, because the chip sets derates by
 corner. Their port budgets count from a register clock pin inside the block

@@ -361,12 +361,12 @@ w mod 512 whatever the row length. Lane k reads and writes each address k x S
 clocks after lane 0, so lane 3 is 3S = 15 words behind.
 
 The distributor writes word w only after lane 3 has read word w - 512, so up
-to 512 words lie between the distributor and lane 3, and up to
-512 - 3S = 497 words wait ahead of lane 0. Lane 0 writes residue word w only
-while at most 510 residue words were unread two clocks before, because the
-count and the advance enable are both registered. Up to 512 words therefore lie
-between lane 0 and the collector, and up to 497 words completed by lane 3 wait
-for the collector. The usable depth of both queues is 512 - 3S = 497 words.
+to 512 words lie between the distributor and lane 3, and up to 512 - 3S = 497
+words wait ahead of lane 0. Lane 0 writes residue word w only while at most
+510 residue words were unread two clocks before, because the count and the
+advance enable are both registered. Up to 512 words therefore lie between lane
+0 and the collector, and up to 497 words completed by lane 3 wait for the
+collector. The usable depth of both queues is 512 - 3S = 497 words.
 
 A stalled output stream stops the lanes once 497 completed words wait in the
 residue buffers, and the input stops once another 497 words wait in the target
@@ -626,17 +626,17 @@ specification, section 7.
 ------------------
 
 Each reset must stay low for at least 4 periods of its own clock, which is
-33.9 ns for ``rst_n`` and 30.1 ns for ``fab_rst_n`` in functional mode. A pulse
-of 4 periods spans four clock edges, and at most one of them, at one end of
-the pulse, can fall in the setup or hold window. The pin is therefore sampled
-low with setup met at three edges at least, so F0 comes at E0 + 3 or later.
-The port reset is then low at E2, E3 and E4 at least, and the logic reset at
-E3, E4 and E5. One edge of each is enough to clear its registers, since they
-are cleared synchronously, and the other two are margin. The third stage adds
-one edge at each end but does not lengthen the pulse that is needed, because
-both resets follow the same samples of the pin. In shift mode, with the
-synchronizers bypassed, the same count of edges applies in periods of the
-25 MHz clock.
+33.9 ns for ``rst_n`` and 30.1 ns for ``fab_rst_n`` in functional mode. A
+pulse of 4 periods spans four clock edges, and at most one of them, at one end
+of the pulse, can fall in the setup or hold window. The pin is therefore
+sampled low with setup met at three edges at least, so F0 comes at E0 + 3 or
+later. The port reset is then low at E2, E3 and E4 at least, and the logic
+reset at E3, E4 and E5. One edge of each is enough to clear its registers,
+since they are cleared synchronously, and the other two are margin. The third
+stage adds one edge at each end but does not lengthen the pulse that is
+needed, because both resets follow the same samples of the pin. In shift mode,
+with the synchronizers bypassed, the same count of edges applies in periods of
+the 25 MHz clock.
 
 8.4 One domain alone
 --------------------
@@ -841,8 +841,8 @@ to 0.22 ns slower than the tree stage's estimate, and the lead of the
 line-error SRAM fell to 0.230 ns. The write clocks are aligned with the
 registers that drive the write port, which have no read path behind them. In
 release-38 the tree stage estimated read leads of 0.573 to 0.617 ns, and the
-routed and extracted layout gave 0.359 ns at the line-error SRAM and 0.475 to 0.701 ns at the others,
-from the project's clock report, at the slow corner.
+routed and extracted layout gave 0.359 ns at the line-error SRAM and 0.475 to
+0.701 ns at the others, from the project's clock report, at the slow corner.
 
 12.5 SRAM input hold
 --------------------
@@ -929,13 +929,13 @@ The handoff from one lane to the next spans three clocks, including the
 crossing of the bus channel between lanes 1 and 2, which is 199.81 um high.
 The plan put the above register of lane 1 on the north side of the bus channel
 and the transport register of lane 2 on its south side, so that the crossing
-has a full period. In
-release-38 the placer put the above register of lane 1 at the south edge of
-the bus channel (centroid at y = 532.0 um) and the transport register of lane
-2 just south of it (y = 497.7 um), so the crossing falls inside lane 1, in the
-stages before its above register, and the handoff itself is short. The line-error write path from lane 3 to the
-buffer on the north edge is latency-tolerant, and its two pipeline registers
-give each of its three segments a full period.
+has a full period. In release-38 the placer put the above register of lane 1
+at the south edge of the bus channel (centroid at y = 532.0 um) and the
+transport register of lane 2 just south of it (y = 497.7 um), so the crossing
+falls inside lane 1, in the stages before its above register, and the handoff
+itself is short. The line-error write path from lane 3 to the buffer on the
+north edge is latency-tolerant, and its two pipeline registers give each of
+its three segments a full period.
 
 13 Floorplan
 ============
@@ -1160,8 +1160,8 @@ The Metal5 straps leave 86.9% of the Metal5 tracks over the SRAMs free
 (release-38, power grid stage). The chip feeds each supply from TopMetal2
 straps that cross the TopMetal1 straps in four rows, at y = 157.81, 473.44,
 789.08 and 1,104.70 um, which gives 132 feed points for each net. The static
-IR drop is computed with the supply fed at these points and reads
-0.160% on VDD and 0.145% on VSS (release-38), against the limit of 2% for each rail.
+IR drop is computed with the supply fed at these points and reads 0.160% on
+VDD and 0.145% on VSS (release-38), against the limit of 2% for each rail.
 
 14 Clocking
 ===========
@@ -1235,24 +1235,25 @@ given in the following table.
 | Register clock-pin slew, worst     |                           | 86.4 ps                   |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 
-The insertion delays, skews, port skews and SRAM leads come from the
-project's clock report, and sign-off read the same port skews. The clock-pin
-slew is sign-off's own figure. The trunk report found 1,360.98 um of trunk on Metal4 and
-4,505.60 um on Metal5 under the trunk rule, and five faults. Four are
+The insertion delays, skews, port skews and SRAM leads come from the project's
+clock report, and sign-off read the same port skews. The clock-pin slew is
+sign-off's own figure. The trunk report found 1,360.98 um of trunk on Metal4
+and 4,505.60 um on Metal5 under the trunk rule, and five faults. Four are
 pin-access stubs of 0.5 to 2 um on Metal2 and Metal3. The fifth is a 529 um
-segment of the lower east SRAM clock branch (``clk_sram_lower_east_repeater_out``)
-routed on Metal3, which breaks the trunk rule.
+segment of the lower east SRAM clock branch
+(``clk_sram_lower_east_repeater_out``) routed on Metal3, which breaks the
+trunk rule.
 
 These figures are of an incomplete layout. In release-38 three ``clk`` trunk
 nets are open where the router joins a trunk buffer's input
 (``clk_trunk_root_out`` at ``clk_trunk_hub``, ``clk_trunk_hub_out`` at
 ``clk_trunk_lower``, ``clk_trunk_bus_out`` at ``clk_tap_bus_west``), with
-minimum-area markers on Metal4 and Metal5 at or next to the same places. Sign-off failed
-routing, DRC, LVS and parasitics on them, and the extraction holds partial
-parasitics for these nets. The project's clock slew script stops on such nets,
-so the slew at every pin of the tree was not measured on release-38. On
-release-36, whose trunk had no open net, the worst was 0.210 ns at the slow
-corner.
+minimum-area markers on Metal4 and Metal5 at or next to the same places.
+Sign-off failed routing, DRC, LVS and parasitics on them, and the extraction
+holds partial parasitics for these nets. The project's clock slew script stops
+on such nets, so the slew at every pin of the tree was not measured on
+release-38. On release-36, whose trunk had no open net, the worst was 0.210 ns
+at the slow corner.
 
 15 Corners and sign-off
 =======================
