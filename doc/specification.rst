@@ -993,27 +993,27 @@ south edges of the core, and the bus channel between lanes 1 and 2 takes the
 rest of the height. The macros as placed in release-38 are given in the
 following table, in die coordinates.
 
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
-| Instance  | Macro           | Orientation  | Pins   | x range                | y range                |
-+===========+=================+==============+========+========================+========================+
-| u_tgt_0   | 512 x 32        | R0           | South  | 15.36 to 700.85 um     | 1,031.94 to 1,251.71 um|
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
-| u_lerr    | 512 x 32        | R0           | South  | 1,341.60 to 2,027.09 um| 1,031.94 to 1,251.71 um|
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
-| u_res_0   | 512 x 16        | R0           | South  | 2,107.20 to 2,509.81 um| 1,031.94 to 1,251.71 um|
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
-| u_tgt_1   | 512 x 32        | MX           | North  | 15.36 to 700.85 um     | 729.54 to 949.31 um    |
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
-| u_res_1   | 512 x 16        | MX           | North  | 2,107.20 to 2,509.81 um| 729.54 to 949.31 um    |
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
-| u_tgt_2   | 512 x 32        | R0           | South  | 15.36 to 700.85 um     | 309.96 to 529.73 um    |
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
-| u_res_2   | 512 x 16        | R0           | South  | 2,107.20 to 2,509.81 um| 309.96 to 529.73 um    |
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
-| u_tgt_3   | 512 x 32        | MX           | North  | 15.36 to 700.85 um     | 7.56 to 227.33 um      |
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
-| u_res_3   | 512 x 16        | MX           | North  | 2,107.20 to 2,509.81 um| 7.56 to 227.33 um      |
-+-----------+-----------------+--------------+--------+------------------------+------------------------+
++-----------+-----------+-------------+--------+----------------------+----------------------+
+| Instance  | Macro     | Orientation | Pins   | x range (um)         | y range (um)         |
++===========+===========+=============+========+======================+======================+
+| u_tgt_0   | 512 x 32  | R0          | South  | 15.36 to 700.85      | 1,031.94 to 1,251.71 |
++-----------+-----------+-------------+--------+----------------------+----------------------+
+| u_lerr    | 512 x 32  | R0          | South  | 1,341.60 to 2,027.09 | 1,031.94 to 1,251.71 |
++-----------+-----------+-------------+--------+----------------------+----------------------+
+| u_res_0   | 512 x 16  | R0          | South  | 2,107.20 to 2,509.81 | 1,031.94 to 1,251.71 |
++-----------+-----------+-------------+--------+----------------------+----------------------+
+| u_tgt_1   | 512 x 32  | MX          | North  | 15.36 to 700.85      | 729.54 to 949.31     |
++-----------+-----------+-------------+--------+----------------------+----------------------+
+| u_res_1   | 512 x 16  | MX          | North  | 2,107.20 to 2,509.81 | 729.54 to 949.31     |
++-----------+-----------+-------------+--------+----------------------+----------------------+
+| u_tgt_2   | 512 x 32  | R0          | South  | 15.36 to 700.85      | 309.96 to 529.73     |
++-----------+-----------+-------------+--------+----------------------+----------------------+
+| u_res_2   | 512 x 16  | R0          | South  | 2,107.20 to 2,509.81 | 309.96 to 529.73     |
++-----------+-----------+-------------+--------+----------------------+----------------------+
+| u_tgt_3   | 512 x 32  | MX          | North  | 15.36 to 700.85      | 7.56 to 227.33       |
++-----------+-----------+-------------+--------+----------------------+----------------------+
+| u_res_3   | 512 x 16  | MX          | North  | 2,107.20 to 2,509.81 | 7.56 to 227.33       |
++-----------+-----------+-------------+--------+----------------------+----------------------+
 
 The macro corners snap to the 3.78 um placement rows, counted from the south
 edge of the core, and each pin channel keeps at least 80 um. The rows that
@@ -1046,9 +1046,10 @@ The middle region between the columns is 2,107.20 - 700.85 = 1,406.35 um wide,
 and no cell row lies within the 10 um halo of a macro. The line-error buffer
 sits in R0 on the north edge of the middle region, 80.11 um west of u_res_0,
 with its pins south toward lane 0. The read-data registers of every target
-buffer lie in its pin channel along the pin edge of the macro, within 14 um of
-it. The placer sets the units in the middle region as given in the following
-table (centroids of their standard cells in release-38).
+buffer lie in its pin channel along the pin edge of the macro, 13 to 17 um
+from it, just outside its halo. The placer sets the units in the middle region
+as given in the following table (centroids of their standard cells in
+release-38).
 
 +----------------------------+------------------------+-----------------+---------------------+
 | Unit                       | Instance               | Cells           | Centroid x, y (um)  |
