@@ -31,7 +31,9 @@ Liberty view. In shift mode both clocks run at 25 MHz.
 The insertion delay from each clock pin to the registers, measured on the
 routed and extracted layout of release-38 by the project's clock report, is
 given in the following table. Each figure is the mean of the registers of
-the clock, with their range in parentheses.
+the clock, with their range in parentheses. Three ``clk`` trunk nets of that
+layout are open (Crake-DTH specification, section 14), so the ``clk`` figures
+can change once the trunk is mended.
 
 +-------------+------------------------------+------------------------------+------------------------------+
 | Clock       | Slow corner                  | Typical corner               | Fast corner                  |
@@ -136,10 +138,14 @@ on VDD and 0.145% on VSS (release-38).
 =================
 
 The command ``make views`` builds the hand-off views from the final routed
-database into ``build/flow/final/views``. Each view is written in an OpenROAD
-session of its own, and each timing model in a session that holds one corner
-and reads that corner's own parasitics. The views are given in the following
-table, with the target of ``make`` that rebuilds each one alone.
+database into ``build/flow/final/views``. The views of release-38 come from a
+layout that is not signed off. Setup misses by 0.545 ns in the quantizer
+loops, and three ``clk`` trunk nets are open, so routing, DRC, LVS and
+extraction fail on them (Crake-DTH specification, sections 12.6 and 14). Each
+view is written in an OpenROAD session of its own, and each timing model in a
+session that holds one corner and reads that corner's own parasitics. The
+views are given in the following table, with the target of ``make`` that
+rebuilds each one alone.
 
 +-------------+---------------------------------+-------------------+------------------------------------------+
 | View        | Files                           | Target            | Content                                  |
