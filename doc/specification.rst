@@ -1085,9 +1085,9 @@ release-38).
 | Fabric stage 2 registers   | u_fab                  | 288 flip-flops  | 1,341, 633          |
 +----------------------------+------------------------+-----------------+---------------------+
 
-The distributor, the decoder and the sequencer sit at the north edge west of
-the line-error buffer, and the collector at the south edge next to the
-residue column, as planned. Lanes 0 to 2 sit at the height of their own
+The distributor and the decoder sit at the north edge west of the line-error
+buffer, the sequencer just south of that buffer, and the collector at the
+south edge next to the residue column, as planned. Lanes 0 to 2 sit at the height of their own
 macros or pin channels. Lane 3 does not: the placer put its logic at about
 y = 480 um, beside lane 2's macros and north of lane 2's quantizer, so its
 read-data registers in the lower pin channel lie about 240 um south of its
