@@ -1087,14 +1087,14 @@ release-38).
 
 The distributor and the decoder sit at the north edge west of the line-error
 buffer, the sequencer just south of that buffer, and the collector at the
-south edge next to the residue column, as planned. Lanes 0 to 2 sit at the height of their own
-macros or pin channels. Lane 3 does not: the placer put its logic at about
-y = 480 um, beside lane 2's macros and north of lane 2's quantizer, so its
-read-data registers in the lower pin channel lie about 240 um south of its
-base stage. The paths out of those registers met setup with +0.509 ns at the
-slow corner, and lane 3's line-error writes travel about 550 um north to the
-buffer (release-38).
-The counts include the repair buffers that the flow placed inside each unit.
+south edge next to the residue column, as planned. Lanes 0 to 2 sit at the
+height of their own macros or pin channels. Lane 3 does not, because the
+placer put its logic at about y = 480 um, beside lane 2's macros and north of
+lane 2's quantizer, so its read-data registers in the lower pin channel lie
+about 240 um south of its base stage. The paths out of those registers met
+setup with +0.509 ns at the slow corner, and lane 3's line-error writes travel
+about 550 um north to the buffer (release-38). The counts include the repair
+buffers that the flow placed inside each unit.
 
 13.3 Pins
 ---------
