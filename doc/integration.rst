@@ -29,18 +29,16 @@ drives a trunk inside the block, and the block's clock latency is given in its
 Liberty view. In shift mode both clocks run at 25 MHz.
 
 The insertion delay from each clock pin to the registers, measured on the
-routed and extracted layout of release-38 by the project's clock report, is
+routed and extracted layout of release-39 by the project's clock report, is
 given in the following table. Each figure is the mean of the registers of
-the clock, with their range in parentheses. Three ``clk`` trunk nets of that
-layout are open (Crake-DTH specification, section 14), so the ``clk`` figures
-can change once the trunk is mended.
+the clock, with their range in parentheses.
 
 +-------------+------------------------------+------------------------------+------------------------------+
 | Clock       | Slow corner                  | Typical corner               | Fast corner                  |
 +=============+==============================+==============================+==============================+
-| clk         | 2.227 ns (1.880 to 2.522)    | 1.360 ns (1.152 to 1.538)    | 0.918 ns (0.782 to 1.044)    |
+| clk         | 2.317 ns (1.970 to 2.597)    | 1.422 ns (1.217 to 1.588)    | 0.964 ns (0.832 to 1.080)    |
 +-------------+------------------------------+------------------------------+------------------------------+
-| fab_clk     | 1.301 ns (1.128 to 1.324)    | 0.809 ns (0.707 to 0.825)    | 0.551 ns (0.485 to 0.563)    |
+| fab_clk     | 1.309 ns (1.137 to 1.333)    | 0.815 ns (0.713 to 0.831)    | 0.555 ns (0.489 to 0.567)    |
 +-------------+------------------------------+------------------------------+------------------------------+
 
 3 Resets and sequencing
@@ -138,14 +136,13 @@ on VDD and 0.145% on VSS (release-38).
 =================
 
 The command ``make views`` builds the hand-off views from the final routed
-database into ``build/flow/final/views``. The views of release-38 come from a
-layout that is not signed off. Setup misses by 0.545 ns in the quantizer
-loops, and three ``clk`` trunk nets are open, so routing, DRC, LVS and
-extraction fail on them (Crake-DTH specification, sections 12.6 and 14). Each
-view is written in an OpenROAD session of its own, and each timing model in a
-session that holds one corner and reads that corner's own parasitics. The
-views are given in the following table, with the target of ``make`` that
-rebuilds each one alone.
+database into ``build/flow/final/views``. The views of release-39 come from a
+layout that is not signed off. Setup misses by 0.545 ns in the quantizer loops
+(Crake-DTH specification, section 12.6), and every other check of the sign-off
+command passed. Each view is written in an OpenROAD session of its own, and
+each timing model in a session that holds one corner and reads that corner's
+own parasitics. The views are given in the following table, with the target of
+``make`` that rebuilds each one alone.
 
 +-------------+---------------------------------+-------------------+------------------------------------------+
 | View        | Files                           | Target            | Content                                  |

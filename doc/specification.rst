@@ -1214,47 +1214,41 @@ The tree as built in release-38 is given in the following table.
 |                        | arrival of each clock and 110 in front of the SRAM clock drivers       |
 +------------------------+------------------------------------------------------------------------+
 
-The figures of the tree on the routed and extracted layout of release-38 are
-given in the following table.
+Release-39 shares every stage up to the routed database with release-38
+(their placement, tree, global-route and route reports are identical) and
+differs in the ECO, which routed the trunk nets again. The figures of the tree
+on the routed and extracted layout of release-39 are given in the following
+table.
 
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 | Figure                             | Slow                      | Typical                   | Fast                      |
 +====================================+===========================+===========================+===========================+
-| clk insertion delay, mean (range)  | 2.227 ns (1.880 to 2.522) | 1.360 ns (1.152 to 1.538) | 0.918 ns (0.782 to 1.044) |
+| clk insertion delay, mean (range)  | 2.317 ns (1.970 to 2.597) | 1.422 ns (1.217 to 1.588) | 0.964 ns (0.832 to 1.080) |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| clk skew between registers         | 0.642 ns                  | 0.386 ns                  | 0.262 ns                  |
+| clk skew between registers         | 0.628 ns                  | 0.371 ns                  | 0.248 ns                  |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| fab_clk insertion delay, mean      | 1.301 ns (1.128 to 1.324) | 0.809 ns (0.707 to 0.825) | 0.551 ns (0.485 to 0.563) |
+| fab_clk insertion delay, mean      | 1.309 ns (1.137 to 1.333) | 0.815 ns (0.713 to 0.831) | 0.555 ns (0.489 to 0.567) |
 | (range)                            |                           |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| Port registers from the mean       | 0.210 ns (pixel input)    | 0.119 ns                  | 0.072 ns                  |
+| Port registers from the mean       | 0.196 ns (pixel input)    | 0.107 ns                  | 0.066 ns                  |
 | arrival of their clock, worst      |                           |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| SRAM read clock ahead of its       | 0.359 ns (u_lerr) to      | 0.230 to 0.418 ns         | 0.163 to 0.268 ns         |
+| SRAM read clock ahead of its       | 0.358 ns (u_lerr) to      | 0.229 to 0.418 ns         | 0.169 to 0.268 ns         |
 | registers                          | 0.701 ns                  |                           |                           |
++------------------------------------+---------------------------+---------------------------+---------------------------+
+| Clock slew at any tree pin, worst  | 0.268 ns                  | 0.179 ns                  | 0.129 ns                  |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 | Register clock-pin slew, worst     |                           | 86.4 ps                   |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 
 The insertion delays, skews, port skews and SRAM leads come from the project's
-clock report, and sign-off read the same port skews. The clock-pin slew is
-sign-off's own figure. The trunk report found 1,360.98 um of trunk on Metal4
-and 4,505.60 um on Metal5 under the trunk rule, and five faults. Four are
-pin-access stubs of 0.5 to 2 um on Metal2 and Metal3. The fifth is a 529 um
-segment of the lower east SRAM clock branch
-(``clk_sram_lower_east_repeater_out``) routed on Metal3, which breaks the
-trunk rule.
-
-These figures are of an incomplete layout. In release-38 three ``clk`` trunk
-nets are open where the router joins a trunk buffer's input
-(``clk_trunk_root_out`` at ``clk_trunk_hub``, ``clk_trunk_hub_out`` at
-``clk_trunk_lower``, ``clk_trunk_bus_out`` at ``clk_tap_bus_west``), with
-minimum-area markers on Metal4 and Metal5 at or next to the same places.
-Sign-off failed routing, DRC, LVS and parasitics on them, and the extraction
-holds partial parasitics for these nets. The project's clock slew script stops
-on such nets, so the slew at every pin of the tree was not measured on
-release-38. On release-36, whose trunk had no open net, the worst was 0.210 ns
-at the slow corner.
+clock report, the tree pin slews from the project's clock slew check, and the
+clock-pin slew is sign-off's own figure. The trunk report of release-39 found
+1,410.90 um of trunk on Metal4 and 5,518.04 um on Metal5 under the trunk rule,
+and five faults, all pin-access stubs on Metal3 at trunk buffers (6.72 um in
+all). On release-38, whose ECO left three trunk nets open, the trunk report
+also held a 529 um Metal3 segment of the lower east SRAM clock branch, which
+the rerouted trunk of release-39 no longer has.
 
 15 Corners and sign-off
 =======================

@@ -31,4 +31,7 @@ Every read clock leads by the planned 0.3 ns or more. The line-error SRAM leads 
 least, 0.25 ns below the 0.613 ns that the tree stage estimated. The input hold slack of 0.06 to
 0.14 ns is what the hold cells in front of the macro inputs give; sign-off's hold check on the
 same layout is the judge of it.
-The lead report is a measurement of the project's own and is not part of ``make own-checks``.
+Release-39 shares the routed layout of release-38 and routed the trunk nets again in its ECO.
+Its read clocks lead by 0.358 ns (``u_lerr``) to 0.701 ns at the slow corner, and sign-off passed
+its hold and electrical checks. The lead report is a measurement of the project's own and is not
+part of ``make own-checks``.
