@@ -17,93 +17,100 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**. `make signoff` builds it from a clean
-checkout to GDS and the hand-off views and runs every check of `signoff` in
-both modes and the project's own checks. The last such run (release-36, commit
-`47ef9f2`) ended with `SIGNOFF FAIL`. Of its 28 checks that applied, 25
-passed, among them DRC, LVS, routing, parasitics, equivalence, the benches on
-the RTL and both netlists, coverage, mutants, clocks, hold in both modes at
-every corner, power and IR drop. Setup misses in the lanes' quantizer loops
-(open), and the layout misses the antenna rule on 10 nets and a slew limit on
-one SRAM input. Of the own checks, clock slew at every tree pin, TopMetal2,
-the four-state run and scan shift pass; the trunk report and the strict
-antenna deck fail.
+The block is **not signed off**, and release 1.0 is not signed off. Release
+1.0 is commit `f7971cd`, built by release-39: `make signoff` in a fresh clone
+with an empty home folder, followed by `signoff run --release` as its last
+step. `make signoff` ended with `SIGNOFF OPEN`: 27 checks passed, among them
+DRC, LVS, routing, antennas, parasitics, equivalence, the benches on the RTL
+and both netlists, coverage, mutants, clocks, hold in both modes at every
+corner, slew, capacitance and fanout, power and IR drop. Setup in the lanes'
+quantizer loops misses by 0.545 ns and is the one open check. Of the own
+checks, clock slew at every tree pin, TopMetal2, the kit's antenna deck, the
+four-state run and scan shift through all nine chains pass, and the trunk
+report fails on 6.72 um of pin-access stubs on Metal3. `signoff run
+--release`, where nothing may be open, ended with `SIGNOFF FAIL` on setup
+alone (28 passed). Release-39 is recorded in `runs/signoff_05_release_39.rst`.
 
-The RTL is frozen at commit `18d7088`, the last change under `rtl/`. The
-outline that the 50% starting utilization gives from the measured cell and
-macro area, 2525.28 x 1262.52 um, is stated in the specification (section 13.1)
-and is locked with it. A later RTL change needs a reason from a report, a
-review or a failing test; the quantizer loop's setup miss is such a report.
+The RTL is frozen at commit `92247d1`, the last change under `rtl/`. The
+change since the first freeze (`18d7088`) gives each lane its own copy of the
+share setting; the setup miss of release-36's sign-off report was its reason,
+and an engineer who did not write it reviewed it (design review, section 4).
+The outline, 2525.28 x 1262.52 um, is stated in the specification (section
+13.1) and held by the sign-off limits.
 
 Targets against measured results are listed in the following table. Every
 figure names its run; runs are recorded in `runs/runs.csv` and the records
-beside it, and the sign-off figures of the last full run in `runs/signoff.csv`.
+beside it, and the sign-off figures of release-39 in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, 512 x 64 subframe | 7.99 pixels per clock or more | 8.00 | release-36 (bench `test=workload`) |
-| 1024 x 600 subframe drained | 81,944 clocks or fewer | 76,825 | release-36 (bench `test=frame`) |
-| RTL coverage (lines, branches) | 90% | 100%, 100% | release-36 |
-| Mutants caught (all, control) | 26 of 30 and 14 of 20 | 100% and 90% (2 control mutants survive) | release-36 |
-| Size | about 30,000 instances | 26,010 cells after synthesis, 41,222 routed (5,221 of them tie cells) | release-36 |
-| Outline | 2:1, long side north, 50% starting utilization | 2525.28 x 1262.52 um die, 50.04% at the start, 54.2% routed | release-36 |
-| Placed setup WNS, `clk` / `fab_clk` (slow, derated) | -0.42 / -0.38 ns or better at placement | -0.342 / +1.380 ns | release-36 (as place-25) |
-| Setup, func, slow, sign-off | no negative slack | **-0.921 ns** (258 endpoints, quantizer loops) | release-36 |
-| Hold, both modes, every corner | no negative slack | +0.076 ns worst (shift, fast) | release-36 |
-| Register clock-pin slew at typical | 150 ps | 99.5 ps | release-36 |
-| Clock slew at every tree pin, every corner and mode | 0.5 ns | 0.210 ns worst (slow) | release-36 (own script) |
-| Port registers from the mean clock arrival | 3% of the period or 500 ps | 0.273 ns worst (`fab_out`) | release-36 |
-| SRAM read clock ahead of its registers, slow | 0.3 ns (plan) | 0.348 to 0.542 ns; **0.230 ns** at the line-error SRAM | release-36 (own clock report) |
-| Clock trunks on Metal4 and Metal5 under the double rule | every segment | 6.29 mm under the rule, **10.0 um** of pin stubs on Metal3 | release-36 (own trunk report) |
-| Static IR drop, supply fed at the chip's TopMetal2 crossings | 2% per rail | 0.22% | release-36 |
-| Power at the workload | none given | 118.1 mW | release-36 |
-| DRC, LVS, routing | clean | 0 markers, LVS passed, no open or short | release-36 |
-| Antenna | the kit's rule | **10 nets** over, ratio up to 370.8 | release-36 |
-| Antenna at SRAM pins and across drivers joined above (strict copy of the kit's deck) | ratio 220 | **83 of 111 markers** over, up to 452.3 | release-36 (own script) |
-| Slew, capacitance, fanout | Liberty and SDC limits | **1 pin**, 0.603 ns against 0.595 ns | release-36 |
-| TopMetal2 left to the chip | no shape | none | release-36 (own script) |
-| Scan shift through every chain | no wrong or unknown bit | 9 chains, 0 wrong | release-36 (own script) |
-| No unknown control output after reset | four-state run | none | release-36 (own script) |
-
-All figures come from release-36: `make signoff` in a fresh clone of commit
-`47ef9f2` with an empty home folder (build 35 minutes, sign-off 20 and own
-checks about 10 on eight threads; `runs/signoff_03_release_runs.rst`). The best
-setup figure so far, -0.688 ns, came from layout 33 of an earlier ECO
-(full-33, `runs/signoff_02_current_rtl.rst`).
+| Sustained throughput, 512 x 64 subframe | 7.99 pixels per clock or more | 8.00 | release-39 (bench `test=workload`) |
+| 1024 x 600 subframe drained | 81,944 clocks or fewer | 76,825 | release-39 (bench `test=frame`) |
+| RTL coverage (lines, branches) | 90% | 100%, 100% | release-39 |
+| Mutants caught (all, control) | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; the two survivors proven equivalent in functional mode | release-39; proofs in `runs/mutant_proofs.rst` |
+| Size | about 30,000 instances (ceiling 60,000 cells) | 25,951 cells after synthesis, 40,929 routed (5,228 of them tie cells) | release-39 |
+| Outline | 2:1, long side north, 50% starting utilization; die at most 3,188,220 um2 | 2525.28 x 1262.52 um (3,188,217 um2), 50.07% at the start | release-39 |
+| Placed setup WNS, `clk` / `fab_clk` (slow, derated) | -0.42 / -0.38 ns or better at placement | -0.287 / +1.841 ns | release-39 (ci-39 read the same) |
+| Setup, func, slow, sign-off | no negative slack | **-0.545 ns** (174 endpoints, quantizer loops) | release-39 |
+| Hold, both modes, every corner | no negative slack | +0.081 ns worst (shift, fast) | release-39 |
+| Register clock-pin slew at typical | 150 ps | 86.4 ps | release-39 |
+| Clock slew at every tree pin, every corner and mode | 0.5 ns | 0.268 ns worst (slow) | release-39 (own script) |
+| Port registers from the mean clock arrival | 3% of the period or 500 ps | 0.255 ns worst | release-39 |
+| SRAM read clock ahead of its registers, slow | 0.3 ns (plan) | 0.358 to 0.701 ns | release-39 (own clock report, `runs/sram_read_lead.rst`) |
+| Clock trunks on Metal4 and Metal5 under the double rule | every segment | 6.93 mm under the rule, **6.72 um** of pin stubs on Metal3 | release-39 (own trunk report) |
+| Static IR drop, supply fed at the chip's TopMetal2 crossings | 2% per rail | 0.16% | release-39 |
+| Power at the workload | none given | 118.0 mW | release-39 |
+| DRC, LVS, routing | clean | 0 markers, LVS passed, no open or short | release-39 |
+| Antenna, sign-off | the kit's rule | 0 nets | release-39 |
+| Antenna, the kit's deck on the GDS (stands in for the SRAM inputs, whose LEF has no antenna area) | no marker | no marker | release-39 (own script) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; SRAM inputs 0.443 ns worst against 0.595 ns | release-39 |
+| TopMetal2 left to the chip | no shape | none | release-39 (own script) |
+| Scan shift through every chain | no wrong or unknown bit | 9 chains, 0 wrong | release-39 (own script) |
+| No unknown control output after reset | four-state run | none | release-39 (own script) |
 
 ## Open items
 
 Every miss of the sign-off command and of the own checks stands in
 `signoff/pending` with its figure and cause. In short:
 
-- Setup misses by 0.921 ns in the quantizer loops. Sizing after the tree and
-  after routing is exhausted, and three placement ideas failed
-  (`runs/signoff_02_current_rtl.rst`). A shorter loop needs an RTL change.
-- The ECO stage routes every net again in each round, because the
-  incremental router of this release left rerouted nets without wires. On
-  release-36 the reroutes lost 0.12 ns of setup against the route and left
-  10 nets over the antenna rule and one SRAM input 8 ps over its slew limit.
-- The trunk report fails on 10 um of pin-access stubs on Metal3 at the trunk
-  buffers, and the line-error SRAM's read clock leads by 0.230 ns against the
-  planned 0.3 ns, with its read path meeting setup.
-- Two control mutants survive: `crake_collector.sv` line 246 (`~fetched.valid`
-  in the collector's idle term) and `crake_lane.sv` line 109 (`valid_in` in the
-  target read enable). A simulation probe found no input for which either
-  changes an output. They stay listed as weaknesses of the bench.
-- The sign-off limits set a ceiling of 60,000 cells, twice the requirements'
-  estimate of about 30,000 instances. The measured count is within the ceiling.
-- 5,221 of the cells are tie cells on the reset pins of flip-flops without a
+- Setup misses by 0.545 ns in the quantizer loops, which hold two
+  quantizations in one clock (46 cells and 35 logic levels on the pair alone).
+  Repair at global route on layer RC fitted to the kit's extraction and a
+  placement density of 0.9 took it from -0.921 ns (release-36) to -0.545 ns.
+  Sizing after the tree and after routing, reverted placer buffers, quantizer
+  regions and three RTL forms were tried and made it worse
+  (`runs/quantizer_loop_revision.rst`, `runs/route_repair_runs.rst`). Closing
+  it needs a loop of fewer logic levels.
+- The trunk report fails on 6.72 um of pin-access stubs on Metal3 at two trunk
+  buffers. The router picks the pin access and jogs to the trunk's track; no
+  placement or script that reaches the pins by via stacks alone was built.
+- The ECO reroutes only the nets of the cells that it changes, plus every
+  trunk net and both clock pin nets: on release-38 its router broke three
+  trunk nets that it had not been given (`runs/signoff_04_release_38.rst`).
+  Setup is not repaired in the ECO, since the resized cells lost their gain
+  once routed again (`runs/route_repair_runs.rst`).
+- Sign-off's mutant draw leaves two control mutants alive
+  (`crake_collector.sv` line 246, `crake_lane.sv` line 129). Both are proven
+  equivalent in functional mode by SBY (`tests/formal/run_proofs.sh`); the
+  second differs from the original with `test_mode` high during operation,
+  which sign-off's proof leaves free, so no bench case exists for it.
+- The lane's share copy assertion can fire from a random start state before
+  reset acts (design review, case L6), and the comment in `crake_lane.sv` that
+  every lane register moves only on an advance no longer holds for the copy.
+- The Liberty models of `make views` carry the derates of their corner but
+  assume a sharp edge at each port. With the SDC's driver at the ports their
+  clock-to-output delays are up to 36 ps short at slow, and their input hold
+  slack up to 6 ps high at fast (`runs/views_model_check.rst`).
+- 5,228 of the cells are tie cells on the reset pins of flip-flops without a
   reset, since the kit has no scan flip-flop without a reset pin.
-- The Liberty models of `make views` carry no derate and only the late
-  clock-to-output delay; the integration notes say what the chip must add.
 
 ## Tools
 
 The project needs the installed EDA tools on `PATH`: `signoff` (the project's
 sign-off command), Yosys with `read_slang`, OpenROAD and OpenSTA,
-OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout and
-the IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS from `signoff` counts as
-signed off.
+OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus Verilog, KLayout, SBY
+with Yices for the mutant proofs, and the IHP SG13G2 kit in `$PDK_ROOT`. Only
+SIGNOFF PASS from `signoff` counts as signed off.
 
 ## Use
 
@@ -113,9 +120,10 @@ signed off.
 | `make bench` | The testbench runs on the RTL, judged by `signoff` |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each from the database of the stage before |
 | `make check-floorplan`, `make early` | Floorplan and scan settings check, early sign-off on the placed database |
-| `make stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Scan chains, clock trees, global and detailed routing, repairs on the extracted layout, final database, DEF, netlist, SPEF per corner and GDS in `build/flow/final` |
-| `make views` | Abstract LEF and one Liberty model per corner in `build/flow/final/views` |
-| `make signoff` | Rebuilds every stage that changed, runs every check of `signoff` (writing `runs/signoff.csv`), then the project's own checks (`make own-checks`: clock slew at every tree pin per corner and mode, trunk report, TopMetal2 rule, strict antenna deck, four-state run, scan shift through every chain) |
+| `make stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Scan chains, clock trees, global route with setup, slew and hold repair, detailed route with antenna rounds, the ECO rounds on the extracted layout, and the final database, DEF, netlist, SPEF per corner and GDS in `build/flow/final` |
+| `make views` | The hand-off views in `build/flow/final/views`, one OpenROAD session each: GDS, abstract LEF, gate netlist with the scan chain list, CDL and Verilog netlists with every cell for LVS, SPEF per corner, SDC per mode, and a max and a min Liberty model for each mode and corner (`make view-NAME` rebuilds one; integration notes, section 10) |
+| `make signoff` | Rebuilds every stage that changed, the views, runs every check of `signoff` (writing `runs/signoff.csv`), then the project's own checks (`make own-checks`: clock slew at every tree pin per corner and mode, trunk report, TopMetal2 rule, the kit's antenna deck on the GDS, four-state run, scan shift through every chain) |
+| `tests/formal/run_proofs.sh` | The equivalence proofs of the two mutants that sign-off's draw leaves alive (`runs/mutant_proofs.rst`) |
 | `make picture`, `make layout-picture` | The placed and the routed layout as small pictures under `runs/` |
 
 `.ci/run` installs what CI needs and runs `make ci`. Stages are skipped when
@@ -129,8 +137,9 @@ their inputs' contents are unchanged.
 | `tb/` | Testbench, four-state bench and scan shift bench |
 | `model/` | Reference model of the arithmetic and stream formats |
 | `tests/cases/` | Generated bench inputs and expected results, with their generator |
+| `tests/formal/` | Equivalence proofs of the surviving mutants |
 | `flow/` | Constraints by mode, grade set-up and the flow stages |
-| `scripts/` | The project's own checks and the generator of the power feed points |
+| `scripts/` | The project's own checks, the layer RC fit and the generator of the power feed points |
 | `signoff/` | Sign-off configuration, locked limits and the one list of open items (`signoff/pending`) |
-| `doc/` | Specification and integration notes |
+| `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table, run records, sign-off figures and layout pictures |
