@@ -63,3 +63,4 @@ route-38a,J,detailed route of grt-38a with two antenna rounds to 0 nets; DRC 0; 
 release-38,J,make signoff in a clean clone of 0e8d687 with an empty HOME (build and views 43 min at 8 threads; sign-off -j 8 20 min): SIGNOFF FAIL on three trunk nets that the ECO router left open (routing LVS parasitics DRC) and two stale pending rows; setup -0.545 open; hold antenna electrical clocks power passed,signoff,-0.545,-31.885,1.327,0.000,0.160,0.078,,0,579489,,25951,40929,signoff_04_release_38.rst
 ci-39,J,clean CI run of commit f7971cd from a fresh clone with an empty HOME (.ci/run 11 min at 4 threads): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target,place,-0.287,-10.006,1.841,0.000,-0.652,-0.266,0.570,0 (global route 20.7%),516763,0.5219,25960,37361,flow_checks.rst
 release-39,J,make signoff in a clean clone of f7971cd with an empty HOME (stages and views 42 min at 8 threads; sign-off -j 8 21 min; own checks 10 min) then signoff --release: SIGNOFF OPEN (27 passed; setup open); own checks pass but the trunk report (6.72 um of Metal3 stubs),signoff,-0.545,-31.881,1.325,0.000,0.159,0.081,,0,579489,,25951,40929,signoff_05_release_39.rst
+route-39v,J,detailed route of release-39's global route with -via_access_layer Metal4 (trunk stubs 1.92 um against 0.96 um without; 9 min at 8 threads),route,-0.604,-29.712,,,0.076,-0.035,,0,,,,,trunk_stub_trials.rst

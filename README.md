@@ -82,8 +82,10 @@ Every miss of the sign-off command and of the own checks stands in
   (`runs/quantizer_loop_revision.rst`, `runs/route_repair_runs.rst`). Closing
   it needs a loop of fewer logic levels.
 - The trunk report fails on 6.72 um of pin-access stubs on Metal3 at two trunk
-  buffers. The router picks the pin access and jogs to the trunk's track; no
-  placement or script that reaches the pins by via stacks alone was built.
+  buffers. The router picks the pin access and jogs to the trunk's track. Full
+  and incremental reroutes and the router's via access layer at Metal4 left
+  stubs of 0.96 to 10 um; no placement or script that reaches the pins by via
+  stacks alone was built (`runs/trunk_stub_trials.rst`).
 - The ECO reroutes only the nets of the cells that it changes, plus every
   trunk net and both clock pin nets: on release-38 its router broke three
   trunk nets that it had not been given (`runs/signoff_04_release_38.rst`).
