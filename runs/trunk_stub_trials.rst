@@ -27,9 +27,10 @@ The report lines of route-39v::
 The stubs are one to seven track pitches long (0.48 to 3.84 um). On release-36's layout the
 trunk wire at the hub came down on Metal4 at x = 1246.56 um while the pin access sat at
 x = 1249.92 um, and three other nets' Metal4 wires ran between the two, so no Metal4 jog could
-replace that stub. Moving a trunk buffer by the stub's offset was considered and not built: two
-of the five stubs on release-36 ran across a row (0.42 um in y), and one ran from a via stack
-that lies on no pin. Setting the router's via access layer to Metal4 halved neither the count
+replace that stub. Moving a trunk buffer by the stub's offset was tried as a script that found
+each stub's buffer and offset, and not built further: of the five stubs on release-36 one ran
+0.42 um in y, which no move along the row can take out, and for two the script found no buffer
+pin under either end. Setting the router's via access layer to Metal4 halved neither the count
 nor the length and cost 0.06 ns of setup at the route (-0.604 ns against -0.545 ns). The ECO's
 new routing of the trunk nets, which release-38's open nets made necessary, lengthened the
 stubs from 0.96 um to 6.72 um.
