@@ -306,6 +306,7 @@ proc antenna_count {} {
 
 # Legal placement, or the stage stops
 proc legalize {stage} {
+    join_fences
     detailed_placement
     optimize_mirroring
     utl::teeStringBegin
@@ -434,4 +435,83 @@ proc extract_corners {base} {
         error "extraction: $partial drivers on open nets:\n[string range $text $start [expr {$start + 600}]]"
     }
     adjust_rc -res_factor 1.0 -cc_factor 1.0 -gndc_factor 1.0
+}
+
+# =============================================================================
+# Quantizer fences
+# =============================================================================
+# Each lane's quantizer is held in an exclusive fence around the place where a
+# first global placement puts it (see place.tcl). Cells that later stages add
+# join the fence of their quantizer: any cell whose name lies under it, and
+# any buffer or inverter whose loads all lie in one fence.
+proc fence_lane {name} {
+    if {[regexp {(?:^|[./])u_lane_([0-9]+)/u_quantizer/} $name -> lane]} {
+        return $lane
+    }
+    return ""
+}
+
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach group [$block getGroups] {
+        if {[regexp {^quantizer_fence_([0-9]+)$} [$group getName] -> lane]} {
+            dict set groups $lane $group
+        }
+    }
+    if {![dict size $groups]} {
+        return
+    }
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+            set lane [fence_lane [$inst getName]]
+            if {$lane eq ""} {
+                set master [$inst getMaster]
+                if {![regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
+                set lanes {}
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isOutputSignal]} continue
+                    set net [$iterm getNet]
+                    if {$net eq "NULL"} continue
+                    foreach load [$net getITerms] {
+                        if {$load eq $iterm} continue
+                        set group [[$load getInst] getGroup]
+                        if {$group eq "NULL" || ![regexp {^quantizer_fence_([0-9]+)$} [$group getName] -> other]} {
+                            set lanes {none}
+                            break
+                        }
+                        if {$other ni $lanes} { lappend lanes $other }
+                    }
+                    if {[llength [$net getBTerms]]} { set lanes {none} }
+                }
+                if {[llength $lanes] != 1 || $lanes eq "none"} continue
+                set lane $lanes
+            }
+            if {![dict exists $groups $lane]} continue
+            [dict get $groups $lane] addInst $inst
+            incr joined
+            set changed 1
+        }
+    }
+    puts "fences: $joined cells joined their quantizer's fence"
+}
+
+# Fences are for placement only; filler cells go everywhere.
+proc drop_fences {} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        if {[regexp {^quantizer_fence_} [$group getName]]} {
+            foreach inst [$group getInsts] { $group removeInst $inst }
+            odb::dbGroup_destroy $group
+        }
+    }
+    foreach region [$block getRegions] {
+        if {[regexp {^quantizer_fence_} [$region getName]]} {
+            odb::dbRegion_destroy $region
+        }
+    }
 }

@@ -86,6 +86,10 @@ set signal_layers       Metal2-Metal5
 # with the revised RTL, setup at global route read -0.695 ns against
 # -0.879 ns at 0.75, and 0.95 gave no more.
 set place_density       0.90
+# Each lane's quantizer is placed in an exclusive square fence whose padded
+# cell area fills this share of the fence at the target density (see
+# place.tcl).
+set fence_fill          0.65
 
 # Global route estimate only; the Metal2 and Metal3 adjustments leave room
 # for pin access at the cells.

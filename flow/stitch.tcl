@@ -331,6 +331,7 @@ if {$unstitched || $unenabled} {
 # The chain links and port buffers are new loads; the test ports are freed
 # from their case analysis while nets are repaired, as in placement.
 global_connect
+join_fences
 detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
