@@ -432,6 +432,7 @@ dict for {side members} $sides {
 # =============================================================================
 # The trunk is placed first and then held, so the leaf trees and later
 # legalization build around it.
+join_fences
 detailed_placement
 foreach inst $trunk_insts {
     $inst setPlacementStatus FIRM
@@ -505,17 +506,55 @@ foreach net [$block getNets] {
 }
 puts "cts: $split_buffers clock nets split at $clock_wire_length um"
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# =============================================================================
+# Quantizer clock trees
+# =============================================================================
+# A lane's tree parts just below its clock gate, so a loop path launched and
+# captured on two branches of it carried about 0.2 ns of derated clock at
+# global route (fence1). Each quantizer's registers are moved to a tree of
+# their own: a root buffer at their centre on the lane tree's root net, a
+# middle level, and leaf buffers of at most eight registers. A delay chain in
+# front of the root brings the registers to the mean arrival of the rest of
+# the lane. The lane tree's buffers left without loads are removed.
+proc split_half {iterms} {
+    set xs [lmap iterm $iterms {lindex [pin_centre $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [pin_centre $iterm] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap iterm $iterms {list $iterm [lindex [pin_centre $iterm] $axis]}]]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}] \
+                 [lmap item [lrange $sorted $half end] {lindex $item 0}]]
+}
 
-# =============================================================================
-# Latency balancing
-# =============================================================================
-# The builder sees each tree alone, so a gated tree ends later than the
-# registers next to its gate by the gate and its own depth. Every tree root
-# (a clock gate's clock pin or a register root's input) gets a buffer chain
-# until the mean arrival at its registers meets the latest mean of its
-# clock, within half a chain stage. Arrivals are the slow corner's late ones.
+proc clusters_of {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
+    }
+    lassign [split_half $iterms] first second
+    return [concat [clusters_of $first $size] [clusters_of $second $size]]
+}
+
+# The net of the first buffer below the clock gate above the pin
+proc lane_root_net {iterm} {
+    set net [$iterm getNet]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return "NULL"
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return "NULL"
+        }
+        set above [driver_of [$input getNet]]
+        if {$above ne "NULL" && [[$above getInst] findITerm GCLK] ne "NULL"} {
+            return $net
+        }
+        set net [$input getNet]
+    }
+}
+
 proc leaves_below {net} {
     set leaves {}
     foreach iterm [$net getITerms] {
@@ -534,6 +573,132 @@ proc leaves_below {net} {
     return $leaves
 }
 
+proc new_clock_net {name} {
+    global block
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# A buffer at the centre of the given input pins, driving them
+proc drive_cluster {name cell iterms} {
+    lassign [centroid $iterms] x y
+    set inst [add_buffer $name $cell $x $y]
+    set net  [new_clock_net ${name}_net]
+    [$inst findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $inst
+}
+
+set quantizer_roots {}
+set freed_nets {}
+foreach group [$block getGroups] {
+    if {![regexp {^quantizer_fence_([0-9]+)$} [$group getName] -> lane]} continue
+    set registers {}
+    foreach inst [$group getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+            lappend registers $clock_pin
+        }
+    }
+    set lane_net [lane_root_net [lindex $registers 0]]
+    foreach iterm $registers {
+        if {[lane_root_net $iterm] ne $lane_net || $lane_net eq "NULL"} {
+            error "cts: quantizer $lane registers are not all below one lane tree root"
+        }
+        lappend freed_nets [$iterm getNet]
+    }
+    set leaves {}
+    set index 0
+    foreach cluster [clusters_of $registers $fanout_limit] {
+        set leaf [drive_cluster clk_quantizer_${lane}_leaf_[incr index] $root_cell $cluster]
+        lappend leaves [$leaf findITerm A]
+    }
+    set middles {}
+    set index 0
+    foreach cluster [clusters_of $leaves $fanout_limit] {
+        set middle [drive_cluster clk_quantizer_${lane}_middle_[incr index] $root_cell $cluster]
+        lappend middles [$middle findITerm A]
+    }
+    set root [drive_cluster clk_quantizer_${lane}_root $root_cell $middles]
+    [$root findITerm A] connect $lane_net
+    lappend quantizer_roots [list $lane $root $lane_net $registers]
+    puts "cts: quantizer $lane, [llength $registers] registers on [llength $leaves] leaf buffers below [$root getName]"
+}
+
+# Lane tree buffers whose loads all moved
+set removed 0
+set pending [lsort -unique $freed_nets]
+while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+        if {[llength [$net getITerms]] != 1} continue
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        if {$input ne "NULL"} {
+            lappend next $input
+        }
+    }
+    set pending [lsort -unique $next]
+}
+puts "cts: $removed lane tree buffers left without loads removed"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set quantizer_chain 0
+foreach entry $quantizer_roots {
+    lassign $entry lane root lane_net registers
+    for {set round 1} {$round <= 3} {incr round} {
+        set own 0.0
+        foreach iterm $registers {
+            set own [expr {$own + [get_property [sta_pin $iterm] arrival_max_rise]}]
+        }
+        set own [expr {$own / [llength $registers]}]
+        set others {}
+        foreach iterm [leaves_below $lane_net] {
+            if {$iterm ni $registers} {
+                lappend others [get_property [sta_pin $iterm] arrival_max_rise]
+            }
+        }
+        set gap 0.0
+        if {[llength $others]} {
+            set gap [expr {[::tcl::mathop::+ {*}$others] / [llength $others] - $own}]
+        }
+        set count [expr {int(floor($gap / 0.12 + 0.3))}]
+        puts [format "cts: quantizer %s, registers %.3f ns against %.3f ns for the lane, %d chain buffers" \
+                  $lane $own [expr {$own + $gap}] [expr {max($count, 0)}]]
+        if {$count <= 0} break
+        lassign [pin_centre [$root findITerm A]] x y
+        for {set i 0} {$i < $count} {incr i} {
+            incr quantizer_chain
+            insert_buffer -buffer_cell $delay_cell -load_pins [sta_pin [$root findITerm A]] \
+                -location [list $x [expr {$y + 4}]] \
+                -buffer_name clk_quantizer_delay_$quantizer_chain -net_name clk_quantizer_delay_net_$quantizer_chain
+        }
+        estimate_parasitics -placement
+    }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Latency balancing
+# =============================================================================
+# The builder sees each tree alone, so a gated tree ends later than the
+# registers next to its gate by the gate and its own depth. Every tree root
+# (a clock gate's clock pin or a register root's input) gets a buffer chain
+# until the mean arrival at its registers meets the latest mean of its
+# clock, within half a chain stage. Arrivals are the slow corner's late ones.
 proc arrival {iterm} {
     return [get_property [sta_pin $iterm] arrival_max_rise]
 }
