@@ -99,11 +99,63 @@ foreach name $sram_over {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name sram_slew_${round}_$sram_buffers -net_name sram_slew_${round}_$sram_buffers
 }
+# Hold cells may not cost setup, and the nets they drive get their slew
+# repaired in the same round.
 if {!$hold_met} {
     with_test_ports_free {
-        repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+        repair_timing -hold -hold_margin $hold_margin
+        repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
     }
 }
+
+# The resizer judges wires by its own estimate, so a net that the router
+# took round a crowded area can read over the limit on the extraction and
+# still be left alone (fence1: six nets of the distributor at 1.05 ns). The
+# driver of each such net gets a buffer beside it for all of its loads.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set text [utl::teeStringEnd]
+set detour_nets [dict create]
+set slow_nets {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $text] {
+    lappend slow_nets [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    # A delay cell fed by a slow edge is slow itself, whatever it drives, so
+    # the net into it is buffered as well.
+    if {[get_property [get_pins $pin] direction] eq "output"} {
+        foreach input [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] -filter "direction == input"] {
+            if {[get_property $input slew_max] > 0.7} {
+                lappend slow_nets [sta::sta_to_db_net [get_nets -of_objects $input]]
+            }
+        }
+    }
+}
+foreach net [lsort -unique $slow_nets] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength [$net getBTerms]] ||
+        [$net getSigType] eq "CLOCK"} continue
+    dict set detour_nets [$net getName] $driver
+}
+set detour_buffers 0
+dict for {name driver} $detour_nets {
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {![llength $loads]} continue
+    lassign [$driver getAvgXY] found x y
+    incr detour_buffers
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name detour_${round}_$detour_buffers -net_name detour_${round}_$detour_buffers
+}
+puts "eco: round $round buffers $detour_buffers nets over the slew or capacitance limit on the extraction"
 
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -73,6 +73,7 @@ if {$step in {all global}} {
         }
     }
     global_connect
+    join_fences
     detailed_placement
     puts "route: $diodes diodes at SRAM pins and the gates they drive"
 
@@ -110,9 +111,14 @@ if {$step in {all global}} {
         }
         repair_timing -setup -skip_last_gasp -repair_tns 100 -max_passes 10 -setup_margin $setup_margin \
             -sequence "unbuffer,sizeup,swap,clone,split"
+        # Hold cells may not cost setup: one delay cell on a quantizer output
+        # took 0.75 ns from a lane path that had no hold need of its own. The
+        # slews of the nets they drive are repaired after them.
         with_test_ports_free {
-            repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+            repair_timing -hold -hold_margin $hold_margin
+            repair_design -match_cell_footprint -slew_margin 30 -cap_margin 30
         }
+        join_fences
         detailed_placement
         global_route -end_incremental
         estimate_parasitics -global_routing
@@ -180,7 +186,9 @@ if {$step eq "global"} {
 # Fill
 # =============================================================================
 # Plain fill cells, no decap, go in before detailed routing, so the router
-# sees the final rows.
+# sees the final rows. The quantizer fences end here: fill goes everywhere,
+# and no later stage places more than a few cells.
+drop_fences
 filler_placement $fill_cells
 global_connect
 utl::teeStringBegin
