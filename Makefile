@@ -144,7 +144,7 @@ eco: route
 	    flow/eco.sh $(OPENROAD))
 
 final: eco
-	$(call stage,6_final,$(FINAL)/crake_dth.gds,flow/final.tcl $(FLOW_TCL) $(RESULTS)/5_3_eco.odb,\
+	$(call stage,6_final,$(FINAL)/crake_dth.gds,flow/final.tcl flow/trunk_access.tcl $(FLOW_TCL) $(RESULTS)/5_3_eco.odb,\
 	    $(OPENROAD) flow/final.tcl)
 
 # =============================================================================

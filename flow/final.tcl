@@ -26,6 +26,11 @@ if {[regexp {violation|ERROR} $text]} {
 check_supply_pins
 check_macros
 
+# The router reaches a few trunk buffer pins by a jog below Metal4; those
+# pin connections are redrawn as via stacks and trunk-layer legs.
+source [file join [file dirname [info script]] trunk_access.tcl]
+elapsed "trunk pin access"
+
 # =============================================================================
 # Final database and views
 # =============================================================================
