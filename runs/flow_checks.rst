@@ -160,3 +160,32 @@ The tool's lines::
          clk_tap_bus_centre/A
          clk_tap_bus_west/A
 
+
+Quantizer fences and clock trees
+--------------------------------
+
+The placement stage stops when a fence finds no place clear of the macros' halos and the other
+fences, and the tree stage stops when a quantizer's registers do not all lie below one lane tree
+root. Each was run on a bad input made outside the repository.
+
+====  ==========================================  =======================================  ====
+No.   Bad input                                   Stopped by                               Exit
+====  ==========================================  =======================================  ====
+16    a copy of the settings with a fence fill    ``place.tcl``, no clear place for the    1
+      of 0.05 (fences over 1,000 um wide)         fence of lane 0
+17    fence1's stitched database with a lane 1    ``cts.tcl``, quantizer 0 registers not   1
+      loop register moved into lane 0's fence     all below one lane tree root
+====  ==========================================  =======================================  ====
+
+The tools' lines::
+
+    16 Error: place.tcl, 136 place: no clear place for the fence of lane 0 near (966720 7560), size 1069920 x 1069740
+    17 Error: cts.tcl, 630 cts: quantizer 0 registers are not all below one lane tree root
+
+Trunk pin access
+----------------
+
+``flow/trunk_access.tcl`` checks its own edits with the router's DRC check in a child session,
+with a connectivity check of every trunk net and with a read-back of every edited wire. The
+checks were each seen failing on planted faults, as recorded in the run record "Trunk pin access
+redrawn after routing".
