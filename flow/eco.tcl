@@ -57,7 +57,8 @@ lassign [sram_slews] sram_slew sram_over
 puts [format "eco: round %d reads setup %.3f, hold slow %.3f, fast %.3f ns, %d electrical misses, %d antenna nets, %d SRAM pins over %.2f ns" \
           $round $setup $hold_slow $hold_fast $electrical $antenna_nets [llength $sram_over] $sram_slew_limit]
 set hold_met [expr {$hold_slow >= 0 && $hold_fast >= 0}]
-set clean [expr {$hold_met && !$electrical && !$antenna_nets && ![llength $sram_over]}]
+set setup_met [expr {$setup >= 0}]
+set clean [expr {$setup_met && $hold_met && !$electrical && !$antenna_nets && ![llength $sram_over]}]
 if {$clean} {
     if {$round == 1} {
         write_stage 5_3_eco
@@ -73,11 +74,11 @@ if {$clean} {
 # Repair
 # =============================================================================
 # Hold cells, buffers for slew and capacitance, and a buffer beside each
-# SRAM input over the flow's limit. Setup is repaired at global route only:
-# sizing here, on the extracted layout, read 0.10 ns better and lost 0.10 ns
-# once the resized cells were routed again (-0.644 to -0.742 ns). Cells that
-# the repair leaves alone keep their place, so only the nets of new, resized
-# and moved cells lose their wires.
+# SRAM input over the flow's limit. Setup is repaired at global route; here
+# only the last few endpoints are sized. On release-36, 124 cells sized here
+# read 0.10 ns better and lost 0.10 ns once routed again, but a handful of
+# cells moves few wires. Cells that the repair leaves alone keep their place,
+# so only the nets of new, resized and moved cells lose their wires.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -85,33 +86,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-if {$electrical} {
-    with_test_ports_free {
-        repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
-    }
-}
-set sram_buffers 0
-foreach name $sram_over {
-    set pin [get_pins $name]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    incr sram_buffers
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name sram_slew_${round}_$sram_buffers -net_name sram_slew_${round}_$sram_buffers
-}
-# Hold cells may not cost setup, and the nets they drive get their slew
-# repaired in the same round.
-if {!$hold_met} {
-    with_test_ports_free {
-        repair_timing -hold -hold_margin $hold_margin
-        repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
-    }
-}
-
 # The resizer judges wires by its own estimate, so a net that the router
 # took round a crowded area can read over the limit on the extraction and
-# still be left alone (fence1: six nets of the distributor at 1.05 ns). The
-# driver of each such net gets a buffer beside it for all of its loads.
+# still be left alone, or be repaired for a route that it does not get
+# (fence1: six nets of the distributor at 1.05 ns; fence3: a scan enable
+# net at 1.09 ns). Before the resizer runs, the driver of each net over the
+# limit on the extraction gets a buffer beside it for all of its loads.
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set text [utl::teeStringEnd]
@@ -156,6 +136,33 @@ dict for {name driver} $detour_nets {
         -buffer_name detour_${round}_$detour_buffers -net_name detour_${round}_$detour_buffers
 }
 puts "eco: round $round buffers $detour_buffers nets over the slew or capacitance limit on the extraction"
+
+if {$electrical} {
+    with_test_ports_free {
+        repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+    }
+}
+if {!$setup_met} {
+    repair_timing -setup -skip_last_gasp -skip_buffering -setup_margin 0.05 -max_passes 10 \
+        -sequence "sizeup,swap"
+}
+set sram_buffers 0
+foreach name $sram_over {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sram_buffers
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name sram_slew_${round}_$sram_buffers -net_name sram_slew_${round}_$sram_buffers
+}
+# Hold cells may not cost setup, and the nets they drive get their slew
+# repaired in the same round.
+if {!$hold_met} {
+    with_test_ports_free {
+        repair_timing -hold -hold_margin $hold_margin
+        repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
+    }
+}
 
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
