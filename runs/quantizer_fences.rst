@@ -78,18 +78,48 @@ Setup at a fresh global route          -0.317 ns (TNS -2.5)    -0.094 ns (TNS -0
 Hold cells after the tree stage        441                     530
 =====================================  ======================  ======================
 
+ECO sizing
+----------
+
+With the quantizer trees (fence3, the flow of commit ``8c8efe7``), setup at global route read
++0.006 ns after the repair passes, and the routed layout read -0.062 ns on one endpoint, a lane
+3 below sum (``even_sum[12]``) fed by the quantizer's pixel register through 37 cells. The
+paths into the quantizers from the lane read +0.07 ns, so moving the quantizer clock was no
+remedy. The ECO now sizes the last setup misses (sizing and pin swaps, 0.05 ns margin) and
+buffers, before the resizer runs, the driver of every net over the slew or capacitance limit on
+the extraction. On fence3's routed database (three rounds):
+
+======  ===============================================  ==========  ================  ==========
+Round   Reads                                            Setup       Hold slow/fast    Electrical
+======  ===============================================  ==========  ================  ==========
+1       the routed layout; 2 cells sized up              -0.062 ns   +0.142/-0.021     1
+2       round 1's layout                                 +0.073 ns   +0.167/+0.043     9
+3       round 2's layout; nothing left to repair         +0.073 ns   +0.167/+0.043     0
+======  ===============================================  ==========  ================  ==========
+
+The nine misses of round 2 came from the buffers that round 1 put at 22 SRAM inputs and from a
+scan enable net that the resizer had buffered for a route it did not get (1.09 ns).
+
 Runs
 ----
 
-Setup on clk at the slow corner with the derates, WNS in ns.
+Setup on clk at the slow corner with the derates, WNS in ns. fence2 is fence1's placement and
+tree with the hold and slew changes, fence3 adds the quantizer trees. fence1 and fence2 ran
+their ECO without sizing, fence3's ECO ran as a separate trial (above), and fence2's ECO was
+stopped after its first round.
 
 =================  ==========  ==========  ==========  ==========
 Stage              release-39  fence1      fence2      fence3
 =================  ==========  ==========  ==========  ==========
-Placement          -0.287      -0.053      as fence1   as fence1
-Clock tree         -0.278      -0.051      as fence1
-Global route       -0.767      -0.375      -0.375
-After repair       -0.695      -0.277      -0.263
-Routed             -0.545      -0.085
-ECO, extracted     -0.545      -0.085
+Placement          -0.287      -0.053      -0.053      -0.053
+Clock tree         -0.278      -0.051      -0.051      +0.186
+Global route       -0.767      -0.375      -0.375      -0.143
+After repair       -0.695      -0.277      -0.263      +0.006
+Routed             -0.545      -0.085      -0.212      -0.062
+ECO, extracted     -0.545      -0.085      not run     +0.073
 =================  ==========  ==========  ==========  ==========
+
+fence2's routed layout read -0.212 ns at a configuration register (``u_cfg/active[17]``) and
+had 138 electrical misses, 100 of them in the distributor, whose nets the router took round the
+crowded area north of the lane 0 and lane 1 fences. With the quantizer trees the repair passes
+left no miss, and the routed layout of fence3 had one.

@@ -64,3 +64,8 @@ release-38,J,make signoff in a clean clone of 0e8d687 with an empty HOME (build 
 ci-39,J,clean CI run of commit f7971cd from a fresh clone with an empty HOME (.ci/run 11 min at 4 threads): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target,place,-0.287,-10.006,1.841,0.000,-0.652,-0.266,0.570,0 (global route 20.7%),516763,0.5219,25960,37361,flow_checks.rst
 release-39,J,make signoff in a clean clone of f7971cd with an empty HOME (stages and views 42 min at 8 threads; sign-off -j 8 21 min; own checks 10 min) then signoff --release: SIGNOFF OPEN (27 passed; setup open); own checks pass but the trunk report (6.72 um of Metal3 stubs),signoff,-0.545,-31.881,1.325,0.000,0.159,0.081,,0,579489,,25951,40929,signoff_05_release_39.rst
 route-39v,J,detailed route of release-39's global route with -via_access_layer Metal4 (trunk stubs 1.92 um against 0.96 um without; 9 min at 8 threads),route,-0.604,-29.712,,,0.076,-0.035,,0,,,,,trunk_stub_trials.rst
+fence-G65,J,quantizer fences at a fill of 0.65 on release-39's floorplan; judged by a global route with fitted RC and ideal clocks (release-39's placement read -0.703 / -108.4),place,-0.292,-17.213,1.362,,,,,0,,,,,quantizer_fences.rst
+fence1,J,make final from the fenced placement (commit bdcd990 flow at 4 threads): placement and tree as fence-G65; hold repair with -allow_setup_violations put a 0.748 ns delay cell on the routed worst path; six slew misses left after the ECO,route,-0.085,-0.099,,,-0.021,0.020,,0,507762,0.5190,25960,36398,quantizer_fences.rst
+fence2,J,fence1's tree with hold repair that may not cost setup and slew repair after it; routed worst path at a configuration register; 138 electrical misses routed; ECO stopped,route,-0.212,-0.545,,,0.039,0.016,,0,,,,,quantizer_fences.rst
+fence3,J,fence2 with each quantizer's registers on a clock tree of their own (commit 8c8efe7 flow at 4 threads); global route +0.006 after repair; one routed miss at a lane 3 below sum,route,-0.062,-0.062,,,0.142,-0.021,,0,,,,,quantizer_fences.rst
+eco-S2,J,the ECO of commit 5a24eed (sizing of the last setup misses; detoured nets buffered ahead of the resizer) on fence3's routed database: three rounds; 2 cells sized; no electrical miss left,eco,0.073,0.000,,,0.167,0.043,,0,,,,,quantizer_fences.rst
