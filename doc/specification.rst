@@ -665,7 +665,7 @@ The block has two modes, given in the following table.
 
 Full scan uses nine chains, and no chain mixes clocks. The chains are given in
 the following table, with the lengths that the flow stitched from the 3,340
-flip-flops of release-38 (section 16).
+flip-flops of release-40 (section 16).
 
 +---------+----------+------------------------------------------------+------------------+
 | Chain   | Clock    | Content                                        | Length           |
@@ -817,11 +817,13 @@ and buffers, with a derated clock to output of 0.53 ns and a setup of 0.35 ns.
 The last segment has 3.592 ns from the stage 2 clock to the east pin, so
 3.06 ns remain after the clock to output. The plan put stage 1 in the west
 third of the bus channel and stage 2 in the east third, about 850 um apart.
-The placement is not constrained, and in release-38 the placer put both
-stages near the middle of the channel, with the centroid of stage 1 at
-x = 1,208 um and that of stage 2 at x = 1,341 um. The two outer
-segments are then about 1,250 um long and buffered. The fabric bus met setup
-with a worst slack of +1.320 ns at sign-off (release-38).
+The placement is not constrained. In release-38 the placer put both stages
+near the middle of the channel (x = 1,208 um and 1,341 um). In release-40,
+where the fences of lanes 1 and 3 reach into the channel, it put both at its
+west end, with the centroid of stage 1 at x = 318 um and that of stage 2 at
+x = 386 um. The last segment is then about 2,140 um long and buffered. The
+fabric bus met setup with a worst slack of +0.980 ns at sign-off, on the last
+segment (release-40), against +1.320 ns in release-38.
 
 12.4 SRAM read
 --------------
@@ -840,9 +842,9 @@ its read-data registers, twice the planned lead. In release-36, which aimed at
 to 0.22 ns slower than the tree stage's estimate, and the lead of the
 line-error SRAM fell to 0.230 ns. The write clocks are aligned with the
 registers that drive the write port, which have no read path behind them. In
-release-38 the tree stage estimated read leads of 0.573 to 0.617 ns, and the
-routed and extracted layout gave 0.359 ns at the line-error SRAM and 0.475 to
-0.701 ns at the others, from the project's clock report, at the slow corner.
+release-40 the tree stage estimated read leads of 0.557 to 0.637 ns, and the
+routed and extracted layout gave 0.502 ns (u_tgt_2) to 0.768 ns, with 0.509 ns
+at the line-error SRAM, from the project's clock report, at the slow corner.
 
 12.5 SRAM input hold
 --------------------
@@ -864,11 +866,11 @@ The delay cells slew slowly into the SRAM inputs, whose slow view allows
 0.595 ns. The flow holds the slew at every SRAM data and address input to
 0.45 ns from global routing on, so that a route lengthened by a later repair
 stays within the limit, and the ECO stage buffers any such input that exceeds
-0.45 ns. In release-38 the hold repair after the clock tree added 368 cells,
-91 of them in front of 58 of the 386 SRAM data and address pins. The
-worst slew at an SRAM input was 0.415 ns after the repair at global routing.
-After detailed routing 19 inputs exceeded 0.45 ns, and the ECO buffered them,
-which left 0.443 ns as the worst.
+0.45 ns. In release-40 the hold repair after the clock tree added 530 cells,
+69 of them in front of 50 of the 386 SRAM data and address pins. The worst
+slew at an SRAM input was 0.414 ns after the repair at global routing. After
+detailed routing 24 inputs exceeded 0.45 ns, and the ECO buffered them, which
+left 0.447 ns as the worst.
 
 12.6 Quantizer loop
 -------------------
@@ -884,7 +886,9 @@ alone is synthesized with the project's synthesis settings (ABC area script),
 every flip-flop taken as a scan flip-flop, and timed at the slow corner with
 the derates and no wire load, as recorded in the run records "Quantizer pair
 synthesized alone" and "Quantizer loop revision". The placed figures come
-from the placement stage of the project flow (ideal clocks).
+from the placement stage of the project flow (ideal clocks), and the global
+route figures from the layer RC fitted to the extraction with the clock tree
+built.
 
 +------------------------------------------+--------------------------------+------------------------+
 | Run                                      | Timing                         | Slack                  |
@@ -903,24 +907,55 @@ from the placement stage of the project flow (ideal clocks).
 | Full design after placement, density     | Slow corner, derates, placed   | -0.287 ns (WNS on clk) |
 | 0.90 (release-38)                        |                                |                        |
 +------------------------------------------+--------------------------------+------------------------+
-| Full design at sign-off (release-38)     | Slow corner, derates, sign-off | -0.545 ns (WNS on clk) |
+| Full design at sign-off (release-38 and  | Slow corner, derates, sign-off | -0.545 ns (WNS on clk) |
+| release-39)                              | extraction                     |                        |
++------------------------------------------+--------------------------------+------------------------+
+| Full design after placement, quantizer   | Slow corner, derates, placed   | -0.053 ns (WNS on clk) |
+| fences (fence1 and release-40)           |                                |                        |
++------------------------------------------+--------------------------------+------------------------+
+| Full design routed, fences, lane trees   | Slow corner, derates,          | -0.085 ns (WNS on clk) |
+| (fence1)                                 | extracted after the ECO        |                        |
++------------------------------------------+--------------------------------+------------------------+
+| Full design at a new global route, own   | Slow corner, derates, global   | -0.094 ns (WNS on clk) |
+| quantizer trees (qtree)                  | routes                         |                        |
++------------------------------------------+--------------------------------+------------------------+
+| Full design at global route after repair | Slow corner, derates, global   | +0.006 ns (WNS on clk) |
+| (release-40)                             | routes                         |                        |
++------------------------------------------+--------------------------------+------------------------+
+| Full design at sign-off (release-40)     | Slow corner, derates, sign-off | -0.069 ns (WNS on clk) |
 |                                          | extraction                     |                        |
 +------------------------------------------+--------------------------------+------------------------+
 
-The worst path of the pair alone holds 46 cells, 35 of them logic levels,
-and arrives at 6.71 ns against 7.85 ns required. Each quantizer holds about
-3,500 cells and 35,500 um2 after synthesis, and its loop nets carry 10 to
-75 fF once placed, so the wires and the placer's buffers take the margin
-that the loop has alone. In qloop-5 the worst placed path has 12 placer
-buffers, and 104 of the 136 failing endpoints are loop registers, the rest
-odd-pixel output registers. Three placements with the same quantizer RTL
-read -0.342, -0.498 and -0.464 ns, so the share copy did not measurably
-shorten the loop. Placement at a target density of 0.90 instead of 0.75
-keeps each quantizer's cells closer together, and the repair at global
-routing (section 17) works on estimates fitted to the extraction. Release-38
-still misses setup by 0.545 ns at sign-off, on 174 endpoints that all lie in
-the quantizers (136 loop registers and 38 odd-pixel output registers), so the
-loop does not fit its budget in the routed layout.
+The worst path of the pair alone holds 46 cells, 35 of them logic levels, and
+arrives at 6.71 ns against 7.85 ns required. Each quantizer holds about 3,500
+cells and 35,500 um2 after synthesis, and its loop nets carry 10 to 75 fF once
+placed, so the wires and the placer's buffers take the margin that the loop
+has alone. In qloop-5 the worst placed path has 12 placer buffers, and 104 of
+the 136 failing endpoints are loop registers, the rest odd-pixel output
+registers. Three placements with the same quantizer RTL read -0.342, -0.498
+and -0.464 ns, so the share copy did not measurably shorten the loop.
+Placement at a target density of 0.90 instead of 0.75 keeps each quantizer's
+cells closer together, and the repair at global routing (section 17) works on
+estimates fitted to the extraction. Release-38 and release-39 still missed
+setup by 0.545 ns at sign-off, on 174 endpoints that all lie in the quantizers
+(136 loop registers and 38 odd-pixel output registers). In release-39 each
+quantizer was spread over about 500 x 140 um, its worst path held nine placer
+buffers, and the launch and capture clocks of that path differed by 0.225 ns,
+because the lane tree parts eight buffer levels above the loop registers.
+
+Each quantizer is therefore placed in an exclusive square fence of about
+295 um (section 13.2), and its registers have a clock tree of their own
+(section 14). The fences and the trees are recorded in the run record
+"Quantizer fences and clock trees", from which the figures of fence1 (the
+first full run with fences) and qtree (fence1's placement with the own trees)
+in the table come. With the fences, setup after placement rose from -0.287 ns
+to -0.053 ns. A routed layout with the lane trees still missed by 0.085 ns
+(fence1), and with the own trees setup was met after the repair at global
+routing in release-40. At sign-off, release-40 meets setup on every loop path,
+with +0.032 ns at worst (lane 1). It misses by 0.069 ns on two endpoints, both
+in lane 3's result stage (even_sum[12] and odd_partial[12]), on paths that
+leave the quantizer's output registers on its own tree and end on registers of
+the lane tree.
 
 12.7 Lane handoff and line-error path
 -------------------------------------
@@ -929,13 +964,13 @@ The handoff from one lane to the next spans three clocks, including the
 crossing of the bus channel between lanes 1 and 2, which is 199.81 um high.
 The plan put the above register of lane 1 on the north side of the bus channel
 and the transport register of lane 2 on its south side, so that the crossing
-has a full period. In release-38 the placer put the above register of lane 1
-at the south edge of the bus channel (centroid at y = 532.0 um) and the
-transport register of lane 2 just south of it (y = 497.7 um), so the crossing
-falls inside lane 1, in the stages before its above register, and the handoff
-itself is short. The line-error write path from lane 3 to the buffer on the
-north edge is latency-tolerant, and its two pipeline registers give each of
-its three segments a full period.
+has a full period. In release-40 the placer put the above register of lane 1
+in the south part of the bus channel (centroid at y = 560.7 um) and the
+transport register of lane 2 just south of the channel (y = 491.0 um), so the
+crossing falls inside lane 1, in the stages before its above register, and the
+handoff itself is short. The line-error write path from lane 3 to the buffer
+on the north edge is latency-tolerant, and its two pipeline registers give
+each of its three segments a full period.
 
 13 Floorplan
 ============
@@ -946,7 +981,7 @@ its three segments a full period.
 The outline is 2:1 with the long side north, at 50% starting utilization. It
 is derived from the measured cell and macro area of the synthesized netlist,
 as the floorplan stage computes it on every run. The derivation is given in
-the following table with the figures of release-38. Each flip-flop is counted
+the following table with the figures of release-40. Each flip-flop is counted
 at the size of its scan twin, and one hold delay cell
 (``sg13g2_dlygate4sd3_1``) is budgeted for each SRAM data and address input
 that logic drives.
@@ -990,7 +1025,7 @@ and 1 face each other across a pin channel, and so do lanes 2 and 3, so the
 upper macro of each pair is placed in R0 with its pins south and the lower one
 in MX with its pins north. The macros of lanes 0 and 3 sit on the north and
 south edges of the core, and the bus channel between lanes 1 and 2 takes the
-rest of the height. The macros as placed in release-38 are given in the
+rest of the height. The macros as placed in release-40 are given in the
 following table, in die coordinates.
 
 +-----------+-----------+-------------+--------+----------------------+----------------------+
@@ -1049,57 +1084,85 @@ with its pins south toward lane 0. The read-data registers of every target
 buffer lie in its pin channel along the pin edge of the macro, 13 to 17 um
 from it, just outside its halo. The placer sets the units in the middle region
 as given in the following table (centroids of their standard cells in
-release-38).
+release-40).
 
 +----------------------------+------------------------+-----------------+---------------------+
 | Unit                       | Instance               | Cells           | Centroid x, y (um)  |
 +============================+========================+=================+=====================+
-| Input distributor          | u_dist                 | 1,981           | 847, 1,117          |
+| Input distributor          | u_dist                 | 1,980           | 903, 1,014          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Configuration decoder      | u_cfg                  | 375             | 811, 991            |
+| Configuration decoder      | u_cfg                  | 379             | 844, 950            |
 +----------------------------+------------------------+-----------------+---------------------+
-| Sequencer                  | u_seq                  | 479             | 1,537, 988          |
+| Sequencer                  | u_seq                  | 472             | 1,348, 828          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Lane 0, quantizer          | u_lane_0/u_quantizer   | 4,583           | 1,393, 914          |
+| Lane 0, quantizer          | u_lane_0/u_quantizer   | 4,500           | 1,472, 865          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Lane 0, other stages       | u_lane_0               | 2,239           | 1,075, 973          |
+| Lane 0, other stages       | u_lane_0               | 2,251           | 1,216, 902          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Lane 1, quantizer          | u_lane_1/u_quantizer   | 4,518           | 976, 746            |
+| Lane 1, quantizer          | u_lane_1/u_quantizer   | 4,365           | 961, 797            |
 +----------------------------+------------------------+-----------------+---------------------+
-| Lane 1, other stages       | u_lane_1               | 2,243           | 867, 735            |
+| Lane 1, other stages       | u_lane_1               | 2,231           | 868, 723            |
 +----------------------------+------------------------+-----------------+---------------------+
-| Lane 2, quantizer          | u_lane_2/u_quantizer   | 4,518           | 965, 349            |
+| Lane 2, quantizer          | u_lane_2/u_quantizer   | 4,034           | 1,004, 403          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Lane 2, other stages       | u_lane_2               | 2,223           | 1,019, 334          |
+| Lane 2, other stages       | u_lane_2               | 2,200           | 1,070, 369          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Lane 3, quantizer          | u_lane_3/u_quantizer   | 4,700           | 1,382, 480          |
+| Lane 3, quantizer          | u_lane_3/u_quantizer   | 4,409           | 1,503, 502          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Lane 3, other stages       | u_lane_3               | 2,229           | 1,336, 478          |
+| Lane 3, other stages       | u_lane_3               | 2,240           | 1,437, 523          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Line-error path            | u_line_error           | 298             | 1,637, 956          |
+| Line-error path            | u_line_error           | 301             | 1,663, 883          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Output collector           | u_coll                 | 2,921           | 1,885, 138          |
+| Output collector           | u_coll                 | 2,928           | 1,876, 137          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Fabric stage 1 registers   | u_fab                  | 288 flip-flops  | 1,208, 633          |
+| Fabric stage 1 registers   | u_fab                  | 288 flip-flops  | 318, 632            |
 +----------------------------+------------------------+-----------------+---------------------+
-| Fabric stage 2 registers   | u_fab                  | 288 flip-flops  | 1,341, 633          |
+| Fabric stage 2 registers   | u_fab                  | 288 flip-flops  | 386, 632            |
 +----------------------------+------------------------+-----------------+---------------------+
 
-The distributor and the decoder sit at the north edge west of the line-error
-buffer, the sequencer just south of that buffer, and the collector at the
-south edge next to the residue column, as planned. Lanes 0 to 2 sit at the
-height of their own macros or pin channels. Lane 3 does not, because the
-placer put its logic at about y = 480 um, beside lane 2's macros and north of
-lane 2's quantizer, so its read-data registers in the lower pin channel lie
-about 240 um south of its base stage. The paths out of those registers met
-setup with +0.509 ns at the slow corner, and lane 3's line-error writes travel
-about 550 um north to the buffer (release-38). The counts include the repair
-buffers that the flow placed inside each unit.
+The counts include the repair buffers that the flow placed inside each unit.
+
+Each lane's quantizer is placed in an exclusive square fence. A first global
+placement without timing gives the centroid of each quantizer's cells, and the
+fence is centred there. It holds the quantizer's cell area, padded by one site
+on each side, at 0.65 of the fence at the target density of 0.90. A fence that
+would overlap a macro's halo or a fence placed before it is moved by the least
+step that clears it. A cell that a later stage adds joins a fence before each
+legalization when it lies under the quantizer's hierarchy, or when it is a
+buffer, inverter or delay cell whose loads all lie in the fence. The fences
+are dropped before fill. The fences of release-40 are given in the following
+table, in die coordinates, with the cells and the padded area at the first
+placement.
+
++-------+--------+-------------+-----------------------+----------------------+---------------------+
+| Lane  | Cells  | Padded area | x range (um)          | y range (um)         | Size                |
++=======+========+=============+=======================+======================+=====================+
+| 0     | 3,660  | 51,487 um2  | 1,353.12 to 1,650.24  | 721.98 to 1,020.60   | 297.12 x 298.62 um  |
++-------+--------+-------------+-----------------------+----------------------+---------------------+
+| 1     | 3,576  | 50,698 um2  | 834.72 to 1,129.44    | 650.16 to 945.00     | 294.72 x 294.84 um  |
++-------+--------+-------------+-----------------------+----------------------+---------------------+
+| 2     | 3,576  | 50,698 um2  | 878.88 to 1,173.60    | 245.70 to 540.54     | 294.72 x 294.84 um  |
++-------+--------+-------------+-----------------------+----------------------+---------------------+
+| 3     | 3,591  | 50,709 um2  | 1,367.52 to 1,662.24  | 347.76 to 642.60     | 294.72 x 294.84 um  |
++-------+--------+-------------+-----------------------+----------------------+---------------------+
+
+Lanes 1 and 2 sit at the height of their own macros. Lane 0 sits south of its
+own pin channel, at the height of lane 1's macros, because the first placement
+put its quantizer there and the fence keeps it there. Lane 3 sits beside
+lane 2's macros, with its fence reaching into the bus channel, as the placer
+put its logic in release-38 without fences. Its read-data registers in the
+lower pin channel lie about 240 um south of its base stage, and the paths out
+of them met setup with +0.974 ns at the slow corner (release-40). Lane 3's
+line-error writes travel about 510 um north to the buffer. The distributor and
+the decoder sit west of the line-error buffer, between the north edge and
+lane 1's fence, the sequencer at the west side of lane 0's fence, and the
+collector at the south edge next to the residue column. Both fabric stages lie
+at the west end of the bus channel (section 12.3).
 
 13.3 Pins
 ---------
 
-Pins follow the interfaces, as placed in release-38 and given in the following
+Pins follow the interfaces, as placed in release-40 and given in the following
 table.
 
 +--------+-------+-----------------------------+------------------------------+----------------------------+
@@ -1141,7 +1204,7 @@ vertical Metal4 supply pins of the SRAMs (``VDD!``, ``VDDARRAY!``, ``VSS!``),
 which all join the core supply. An SRAM row is 219.77 um high and holds 523
 Metal5 tracks at 0.42 um. The strap pitch must leave at least 70% of them,
 366 tracks, free for the bus and the clock trunks that cross the SRAM strips.
-The grid as built in release-38 is given in the following table.
+The grid as built in release-40 is given in the following table.
 
 +------------+-----------------------------------------+----------+------------------------------------+
 | Layer      | Shapes                                  | Width    | Pitch                              |
@@ -1158,11 +1221,12 @@ The grid as built in release-38 is given in the following table.
 +------------+-----------------------------------------+----------+------------------------------------+
 
 The Metal5 straps leave 86.9% of the Metal5 tracks over the SRAMs free
-(release-38, power grid stage). The chip feeds each supply from TopMetal2
+(release-40, power grid stage). The chip feeds each supply from TopMetal2
 straps that cross the TopMetal1 straps in four rows, at y = 157.81, 473.44,
 789.08 and 1,104.70 um, which gives 132 feed points for each net. The static
-IR drop is computed with the supply fed at these points and reads 0.160% on
-VDD and 0.145% on VSS (release-38), against the limit of 2% for each rail.
+IR drop is computed with the supply fed at these points and reads 0.17% on
+VDD (2.01 mV) and 0.20% on VSS (2.41 mV) at sign-off (release-40), against the
+limit of 2% for each rail.
 
 14 Clocking
 ===========
@@ -1181,9 +1245,12 @@ registers at the slow corner, which the SRAM read of section 12.4 needs. The
 150 ps limit at register clock pins at the typical corner is about 0.22 ns at
 the slow corner, so the tree is built to about 0.2 ns of slew at the slow
 corner. The tree balances the gated and the ungated port registers of each
-interface, which are held to the port skew rule of section 15.
+interface, which are held to the port skew rule of section 15. The registers
+of each quantizer have a tree of their own, so the launch and capture clocks
+of a loop path part at most two buffer levels above the registers, where the
+lane tree parts eight levels above them.
 
-The tree as built in release-38 is given in the following table.
+The tree as built in release-40 is given in the following table.
 
 +------------------------+------------------------------------------------------------------------+
 | Part                   | Cells                                                                  |
@@ -1192,8 +1259,9 @@ The tree as built in release-38 is given in the following table.
 |                        | branch buffers on the spine, one in each pin channel and one in the    |
 |                        | bus channel, all sg13g2_buf_16                                         |
 +------------------------+------------------------------------------------------------------------+
-| clk taps               | Eight sg13g2_buf_16 at the west, centre and east of the branches. The  |
-|                        | east tap of the bus channel branch had no sinks and was left out.      |
+| clk taps               | Seven sg13g2_buf_16 at the west, centre and east of the branches. The  |
+|                        | east tap of the bus channel branch and the west tap of the lower pin   |
+|                        | channel branch had no sinks and were left out.                         |
 +------------------------+------------------------------------------------------------------------+
 | SRAM clock branches    | Five branch buffers, four with a repeater halfway, each driving a read |
 |                        | and a write clock driver (sg13g2_buf_8) next to the macro pins of its  |
@@ -1204,51 +1272,65 @@ The tree as built in release-38 is given in the following table.
 |                        | fab_clk sinks (two clock gates, two valid registers, two synchronizer  |
 |                        | stages) lie in the west half                                           |
 +------------------------+------------------------------------------------------------------------+
-| Trunk rule             | 24 trunk buffers and 12 trunk nets on the rule CRAKE_CLOCK_TRUNK       |
+| Trunk rule             | 23 trunk buffers and 12 trunk nets on the rule CRAKE_CLOCK_TRUNK       |
 +------------------------+------------------------------------------------------------------------+
 | Leaf trees             | Built below 8 register root buffers and the 20 clock gates, with       |
 |                        | clusters of at most 8 sinks within 50 um. 15 clock nets longer than    |
 |                        | 300 um were split by a buffer at their far loads.                      |
 +------------------------+------------------------------------------------------------------------+
-| Balancing chains       | 292 sg13g2_buf_2, 182 in front of tree roots to match the latest mean  |
-|                        | arrival of each clock and 110 in front of the SRAM clock drivers       |
+| Quantizer trees        | For each lane, the 103 quantizer registers on 16 leaf buffers of at    |
+|                        | most eight, two middle buffers and a root buffer at the registers'     |
+|                        | centre, all sg13g2_buf_8. The root hangs on the output of the lane     |
+|                        | tree's first buffer below the lane's clock gate, behind a delay chain  |
+|                        | of 5, 3, 5 and 5 sg13g2_buf_2 for lanes 0 to 3. The 33 lane tree       |
+|                        | buffers left without loads were removed.                               |
++------------------------+------------------------------------------------------------------------+
+| Balancing chains       | 374 sg13g2_buf_2, 241 in front of tree roots to match the latest mean  |
+|                        | arrival of each clock and 133 in front of the SRAM clock drivers       |
 +------------------------+------------------------------------------------------------------------+
 
-Release-39 shares every stage up to the routed database with release-38
-(their placement, tree, global-route and route reports are identical) and
-differs in the ECO, which routed the trunk nets again. The figures of the tree
-on the routed and extracted layout of release-39 are given in the following
-table.
+The figures of the tree on the routed and extracted layout of release-40 are
+given in the following table.
 
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 | Figure                             | Slow                      | Typical                   | Fast                      |
 +====================================+===========================+===========================+===========================+
-| clk insertion delay, mean (range)  | 2.317 ns (1.970 to 2.597) | 1.422 ns (1.217 to 1.588) | 0.964 ns (0.832 to 1.080) |
+| clk insertion delay, mean (range)  | 2.625 ns (2.296 to 3.175) | 1.591 ns (1.390 to 1.902) | 1.062 ns (0.924 to 1.251) |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| clk skew between registers         | 0.628 ns                  | 0.371 ns                  | 0.248 ns                  |
+| clk skew between registers         | 0.880 ns                  | 0.512 ns                  | 0.326 ns                  |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| fab_clk insertion delay, mean      | 1.309 ns (1.137 to 1.333) | 0.815 ns (0.713 to 0.831) | 0.555 ns (0.489 to 0.567) |
+| fab_clk insertion delay, mean      | 1.267 ns (1.101 to 1.426) | 0.780 ns (0.681 to 0.862) | 0.528 ns (0.464 to 0.581) |
 | (range)                            |                           |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| Port registers from the mean       | 0.196 ns (pixel input)    | 0.107 ns                  | 0.066 ns                  |
+| Port registers from the mean       | 0.166 ns (fabric input)   | 0.099 ns                  | 0.064 ns                  |
 | arrival of their clock, worst      |                           |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| SRAM read clock ahead of its       | 0.358 ns (u_lerr) to      | 0.229 to 0.418 ns         | 0.169 to 0.268 ns         |
-| registers                          | 0.701 ns                  |                           |                           |
+| SRAM read clock ahead of its       | 0.502 ns (u_tgt_2) to     | 0.288 to 0.435 ns         | 0.164 to 0.299 ns         |
+| registers                          | 0.768 ns                  |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| Clock slew at any tree pin, worst  | 0.268 ns                  | 0.179 ns                  | 0.129 ns                  |
+| Clock slew at any tree pin, worst  | 0.237 ns                  | 0.180 ns                  | 0.143 ns                  |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| Register clock-pin slew, worst     |                           | 86.4 ps                   |                           |
+| Register clock-pin slew, worst     |                           | 102.5 ps                  |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 
 The insertion delays, skews, port skews and SRAM leads come from the project's
-clock report, the tree pin slews from the project's clock slew check, and the
-clock-pin slew is sign-off's own figure. The trunk report of release-39 found
-1,410.90 um of trunk on Metal4 and 5,518.04 um on Metal5 under the trunk rule,
-and five faults, all pin-access stubs on Metal3 at trunk buffers (6.72 um in
-all). On release-38, whose ECO left three trunk nets open, the trunk report
-also held a 529 um Metal3 segment of the lower east SRAM clock branch, which
-the rerouted trunk of release-39 no longer has.
+clock report, run on the final database with the SPEF of each corner, the tree
+pin slews from the project's clock slew check, and the clock-pin slew is
+sign-off's own figure. The latest clk registers are the 129 of the
+distributor's first skid entry, at 3.175 ns at the slow corner, and they set
+the skew of 0.880 ns against 0.628 ns in release-39. The late clock arrivals
+at the 103 registers of one quantizer spread over 0.024 ns (lane 0) to
+0.083 ns (lane 1) at the slow corner, read from the same database and SPEF.
+
+The trunk report of release-40 found 1,414.02 um of trunk on Metal4 and
+5,156.00 um on Metal5 under the trunk rule, in 107 segments, and one fault: a
+Metal3 pin-access jog of 6.24 um on fab_trunk_root_out at the fab_clk tap
+(fab_tap_west/A). The final stage redrew the other four jogs below Metal4
+(8.10 um of Metal3 at clk_trunk_root, clk_trunk_hub, clk_trunk_upper and
+clk_sram_upper_east) as via stacks and Metal4 legs, with no DRC marker in
+their windows. It left this one after trying 179 positions of the via stack
+with no clean leg. At the router's access point the shortest leg, 6.24 um on
+Metal4, ran into another net's Metal4 wire (net5828).
 
 15 Corners and sign-off
 =======================
@@ -1303,12 +1385,12 @@ no separate flat run is made.
 The plan estimated about 30,000 instances, of which about 3,000 are scan
 flip-flops. The first synthesis of the full RTL by Yosys with the flow's
 settings (hierarchical, ABC area script) gave 25,429 cells. The synthesized,
-placed and routed sizes of release-38 are given in the following table.
+placed and routed sizes of release-40 are given in the following table.
 
 +-----------------------------+-------------------+-------------------+-------------------+
 | Item                        | After synthesis   | After placement   | Routed            |
 +=============================+===================+===================+===================+
-| Cells, SRAM macros included | 25,960            | 37,370            | 40,938            |
+| Cells, SRAM macros included | 25,960            | 36,407            | 40,328            |
 +-----------------------------+-------------------+-------------------+-------------------+
 | SRAM macros                 | 9                 | 9                 | 9                 |
 +-----------------------------+-------------------+-------------------+-------------------+
@@ -1316,13 +1398,13 @@ placed and routed sizes of release-38 are given in the following table.
 +-----------------------------+-------------------+-------------------+-------------------+
 | Clock gates                 | 20                | 20                | 20                |
 +-----------------------------+-------------------+-------------------+-------------------+
-| Buffers and inverters       | 4,222             | 10,446            | 11,953            |
+| Buffers and inverters       | 4,222             | 9,483             | 11,180            |
 +-----------------------------+-------------------+-------------------+-------------------+
-| Delay cells                 | 0                 | 0                 | 1,377             |
+| Delay cells                 | 0                 | 0                 | 1,445             |
 +-----------------------------+-------------------+-------------------+-------------------+
 | Tie cells                   | 42                | 5,228             | 5,219             |
 +-----------------------------+-------------------+-------------------+-------------------+
-| Antenna diodes              | 0                 | 0                 | 693               |
+| Antenna diodes              | 0                 | 0                 | 788               |
 +-----------------------------+-------------------+-------------------+-------------------+
 
 The floorplan stage replaces the synthesis buffers and adds one tie cell for
@@ -1347,29 +1429,37 @@ layout are given in the following table.
 | Floorplan          | Outline from the cell area (section 13.1), macros, pins, scan insertion and |
 |                    | the power grid (sections 13.2 to 13.4)                                      |
 +--------------------+-----------------------------------------------------------------------------+
-| Placement          | Timing-driven global placement at a target density of 0.90, electrical and  |
-|                    | setup repair on the platform's layer RC                                     |
+| Placement          | A first global placement without timing gives each lane's quantizer an      |
+|                    | exclusive square fence at its centre (section 13.2), with the quantizer's   |
+|                    | padded cell area at 0.65 of the fence at the target density. Then           |
+|                    | timing-driven global placement at a target density of 0.90, electrical      |
+|                    | and setup repair on the platform's layer RC                                 |
 +--------------------+-----------------------------------------------------------------------------+
 | Scan stitching     | Nine chains by location, one of them on fab_clk (section 9)                 |
 +--------------------+-----------------------------------------------------------------------------+
-| Clock tree         | Trunks, leaf trees and balancing (section 14), read clock lead target of    |
-|                    | 0.6 ns, setup repair with a 0.6 ns margin, hold repair with a 0.04 ns       |
-|                    | margin, a delay cell at each reset synchronizer and scan chain head         |
+| Clock tree         | Trunks, leaf trees, a tree for each quantizer's registers and balancing     |
+|                    | (section 14), read clock lead target of 0.6 ns, setup repair with a 0.6 ns  |
+|                    | margin, hold repair with a 0.04 ns margin, a delay cell at each reset       |
+|                    | synchronizer and scan chain head                                            |
 +--------------------+-----------------------------------------------------------------------------+
 | Global route       | Layer RC fitted to the kit's extraction. Two passes, each repairing slew    |
 |                    | and capacitance (30% margin), setup by sizing, swaps, clones and load       |
-|                    | splits (0.05 ns margin) and hold (0.10 ns margin), with the SRAM inputs     |
-|                    | held to 0.45 ns. Antenna repair on the global routes.                       |
+|                    | splits (0.05 ns margin), then hold (0.10 ns margin) with no loss of setup,  |
+|                    | and slew and capacitance again after it. The SRAM inputs are held to        |
+|                    | 0.45 ns. Antenna repair on the global routes.                               |
 +--------------------+-----------------------------------------------------------------------------+
-| Detailed route     | Fill, routing, then antenna rounds (diodes only, and the router again on    |
-|                    | what changed) until no net breaks the rule or three rounds are spent.       |
-|                    | Extraction at the three corners.                                            |
+| Detailed route     | The fences are dropped. Fill, routing, then antenna rounds (diodes only,    |
+|                    | and the router again on what changed) until no net breaks the rule or       |
+|                    | three rounds are spent. Extraction at the three corners.                    |
 +--------------------+-----------------------------------------------------------------------------+
-| ECO                | Up to three incremental rounds that repair hold, slew, capacitance, SRAM    |
-|                    | inputs over 0.45 ns and antennas. Unchanged cells stay in place, and only   |
-|                    | the nets of new, resized or moved cells are routed again.                   |
+| ECO                | Up to three incremental rounds that repair hold with no loss of setup,      |
+|                    | slew, capacitance, SRAM inputs over 0.45 ns and antennas. Each round also   |
+|                    | buffers the driver of every net over the slew or capacitance limit on the   |
+|                    | extraction. Unchanged cells stay in place, and only the nets of new,        |
+|                    | resized or moved cells are routed again.                                    |
 +--------------------+-----------------------------------------------------------------------------+
-| Final              | Database, netlist, SPEF at the three corners and GDS                        |
+| Final              | Trunk pin jogs below Metal4 redrawn as via stacks and Metal4 or Metal5      |
+|                    | legs (section 14), then database, netlist, SPEF at three corners and GDS    |
 +--------------------+-----------------------------------------------------------------------------+
 
 Several of these settings are not stock values, for the reasons that follow.
@@ -1387,3 +1477,20 @@ net again lost 0.12 ns against the route in release-36 and left ten nets over
 the antenna rule, so a round now routes only the nets that it touched. The
 trials behind these choices are recorded in the run record "Repair at global
 route and the incremental ECO".
+
+The fences and the quantizer trees answer the setup miss of release-38 and
+release-39 in the quantizer loops (section 12.6). Of the five fills tried from
+0.55 to 0.85, only 0.65 gave both a global route without overflow and setup
+better than -1 ns. In fence1, the first full run with fences, the clock
+arrivals at a quantizer's registers spread by 0.057 to 0.161 ns, depending on
+the lane, and the own trees cut that to 0.022 to 0.053 ns (qtree). Hold repair
+may no longer cost setup, because in fence1 a 0.748 ns delay cell that it
+placed lay on the worst path of the routed layout. The resizer judges wires by
+its own estimate, and in fence1 it left six distributor nets over the 1.0 ns
+slew limit, which the router had taken round the crowded area north of the
+lane 0 and lane 1 fences. Each ECO round therefore buffers the nets that are
+over the limits on the extraction. These runs are recorded in the run record
+"Quantizer fences and clock trees". The router reaches a few trunk buffer pins
+by short jogs below Metal4, which the trunk rule forbids, and the final stage
+redraws them as recorded in the run record "Trunk pin access redrawn after
+routing".
