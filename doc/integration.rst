@@ -14,7 +14,7 @@ enters on the west edge and leaves on the east edge at the height of the bus
 channel, each bit at one height on both edges. The signal pins are on Metal2
 on the north and south edges and on Metal3 on the west and east edges, with
 ``clk`` on Metal4 and ``fab_clk`` on Metal5. Their spans on each edge, as
-placed in release-38, are given in the Crake-DTH specification, section 13.3,
+placed in release-40, are given in the Crake-DTH specification, section 13.3,
 and the exact pin shapes in the block's LEF.
 
 2 Clocks
@@ -29,16 +29,16 @@ drives a trunk inside the block, and the block's clock latency is given in its
 Liberty view. In shift mode both clocks run at 25 MHz.
 
 The insertion delay from each clock pin to the registers, measured on the
-routed and extracted layout of release-39 by the project's clock report, is
+routed and extracted layout of release-40 by the project's clock report, is
 given in the following table. Each figure is the mean of the registers of
 the clock, with their range in parentheses.
 
 +-------------+------------------------------+------------------------------+------------------------------+
 | Clock       | Slow corner                  | Typical corner               | Fast corner                  |
 +=============+==============================+==============================+==============================+
-| clk         | 2.317 ns (1.970 to 2.597)    | 1.422 ns (1.217 to 1.588)    | 0.964 ns (0.832 to 1.080)    |
+| clk         | 2.625 ns (2.296 to 3.175)    | 1.591 ns (1.390 to 1.902)    | 1.062 ns (0.924 to 1.251)    |
 +-------------+------------------------------+------------------------------+------------------------------+
-| fab_clk     | 1.309 ns (1.137 to 1.333)    | 0.815 ns (0.713 to 0.831)    | 0.555 ns (0.489 to 0.567)    |
+| fab_clk     | 1.267 ns (1.101 to 1.426)    | 0.780 ns (0.681 to 0.862)    | 0.528 ns (0.464 to 0.581)    |
 +-------------+------------------------------+------------------------------+------------------------------+
 
 3 Resets and sequencing
@@ -129,20 +129,24 @@ x = 66.76 um. The block expects the chip to feed VDD and VSS from horizontal
 TopMetal2 straps that cross every one of these pins in at least four rows,
 spread evenly over the block's height. The sign-off drop figure is computed
 with the supply fed at the crossings of four rows at y = 157.81, 473.44,
-789.08 and 1,104.70 um, 132 points for each net, and reads 0.160%
-on VDD and 0.145% on VSS (release-38).
+789.08 and 1,104.70 um, 132 points for each net, and reads 0.17% on VDD
+and 0.20% on VSS (release-40).
 
 10 Hand-off views
 =================
 
 The command ``make views`` builds the hand-off views from the final routed
-database into ``build/flow/final/views``. The views of release-39 come from a
-layout that is not signed off. Setup misses by 0.545 ns in the quantizer loops
-(Crake-DTH specification, section 12.6), and every other check of the sign-off
-command passed. Each view is written in an OpenROAD session of its own, and
-each timing model in a session that holds one corner and reads that corner's
-own parasitics. The views are given in the following table, with the target of
-``make`` that rebuilds each one alone.
+database into ``build/flow/final/views``. The views of release-40 come from a
+layout that is not signed off. Setup misses by 0.069 ns on two endpoints in
+lane 3, on paths from the quantizer's output registers into the lane's result
+stage (Crake-DTH specification, section 12.6), and every other check of the
+sign-off command passed. The project's trunk report fails on one Metal3 jog of
+6.24 um at the fab_clk tap (Crake-DTH specification, section 14). In the same
+run the kit's antenna deck was stopped after 190 s and the scan shift
+simulation did not run. Each view is written in an OpenROAD session of its
+own, and each timing model in a session that holds one corner and reads that
+corner's own parasitics. The views are given in the following table, with the
+target of ``make`` that rebuilds each one alone.
 
 +-------------+---------------------------------+-------------------+------------------------------------------+
 | View        | Files                           | Target            | Content                                  |
