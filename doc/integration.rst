@@ -14,7 +14,7 @@ enters on the west edge and leaves on the east edge at the height of the bus
 channel, each bit at one height on both edges. The signal pins are on Metal2
 on the north and south edges and on Metal3 on the west and east edges, with
 ``clk`` on Metal4 and ``fab_clk`` on Metal5. Their spans on each edge, as
-placed in release-40, are given in the Crake-DTH specification, section 13.3,
+placed in release-41, are given in the Crake-DTH specification, section 13.3,
 and the exact pin shapes in the block's LEF.
 
 2 Clocks
@@ -29,7 +29,7 @@ drives a trunk inside the block, and the block's clock latency is given in its
 Liberty view. In shift mode both clocks run at 25 MHz.
 
 The insertion delay from each clock pin to the registers, measured on the
-routed and extracted layout of release-40 by the project's clock report, is
+routed and extracted layout of release-41 by the project's clock report, is
 given in the following table. Each figure is the mean of the registers of
 the clock, with their range in parentheses.
 
@@ -130,23 +130,23 @@ TopMetal2 straps that cross every one of these pins in at least four rows,
 spread evenly over the block's height. The sign-off drop figure is computed
 with the supply fed at the crossings of four rows at y = 157.81, 473.44,
 789.08 and 1,104.70 um, 132 points for each net, and reads 0.17% on VDD
-and 0.20% on VSS (release-40).
+and 0.20% on VSS (release-41).
 
 10 Hand-off views
 =================
 
 The command ``make views`` builds the hand-off views from the final routed
-database into ``build/flow/final/views``. The views of release-40 come from a
-layout that is not signed off. Setup misses by 0.069 ns on two endpoints in
-lane 3, on paths from the quantizer's output registers into the lane's result
-stage (Crake-DTH specification, section 12.6), and every other check of the
-sign-off command passed. The project's trunk report fails on one Metal3 jog of
-6.24 um at the fab_clk tap (Crake-DTH specification, section 14). In the same
-run the kit's antenna deck was stopped after 190 s and the scan shift
-simulation did not run. Each view is written in an OpenROAD session of its
-own, and each timing model in a session that holds one corner and reads that
-corner's own parasitics. The views are given in the following table, with the
-target of ``make`` that rebuilds each one alone.
+database into ``build/flow/final/views``. The views of release-41 come from a
+layout that is not signed off, because one of the project's own checks fails.
+The sign-off command passes all 28 of its checks that apply, with setup met by
++0.051 ns at the slow corner (Crake-DTH specification, section 12.6). The
+project's trunk report fails on one Metal3 jog of 6.24 um at the fab_clk tap
+(Crake-DTH specification, section 14), and the clock slew check, the TopMetal2
+check, the kit's antenna deck, the four-state simulation and the scan shift
+simulation pass. Each view is written in an OpenROAD session of its own, and
+each timing model in a session that holds one corner and reads that corner's
+own parasitics. The views are given in the following table, with the target of
+``make`` that rebuilds each one alone.
 
 +-------------+---------------------------------+-------------------+------------------------------------------+
 | View        | Files                           | Target            | Content                                  |

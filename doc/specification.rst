@@ -665,7 +665,7 @@ The block has two modes, given in the following table.
 
 Full scan uses nine chains, and no chain mixes clocks. The chains are given in
 the following table, with the lengths that the flow stitched from the 3,340
-flip-flops of release-40 (section 16).
+flip-flops of release-41 (section 16).
 
 +---------+----------+------------------------------------------------+------------------+
 | Chain   | Clock    | Content                                        | Length           |
@@ -818,12 +818,12 @@ The last segment has 3.592 ns from the stage 2 clock to the east pin, so
 3.06 ns remain after the clock to output. The plan put stage 1 in the west
 third of the bus channel and stage 2 in the east third, about 850 um apart.
 The placement is not constrained. In release-38 the placer put both stages
-near the middle of the channel (x = 1,208 um and 1,341 um). In release-40,
-where the fences of lanes 1 and 3 reach into the channel, it put both at its
-west end, with the centroid of stage 1 at x = 318 um and that of stage 2 at
-x = 386 um. The last segment is then about 2,140 um long and buffered. The
-fabric bus met setup with a worst slack of +0.980 ns at sign-off, on the last
-segment (release-40), against +1.320 ns in release-38.
+near the middle of the channel (x = 1,208 um and 1,341 um). In release-40
+and release-41, where the fences of lanes 1 and 3 reach into the channel, it
+put both at its west end, with the centroid of stage 1 at x = 318 um and that
+of stage 2 at x = 386 um. The last segment is then about 2,140 um long and
+buffered. The fabric bus met setup with a worst slack of +0.980 ns at
+sign-off, on the last segment (release-41), against +1.320 ns in release-38.
 
 12.4 SRAM read
 --------------
@@ -842,9 +842,10 @@ its read-data registers, twice the planned lead. In release-36, which aimed at
 to 0.22 ns slower than the tree stage's estimate, and the lead of the
 line-error SRAM fell to 0.230 ns. The write clocks are aligned with the
 registers that drive the write port, which have no read path behind them. In
-release-40 the tree stage estimated read leads of 0.557 to 0.637 ns, and the
-routed and extracted layout gave 0.502 ns (u_tgt_2) to 0.768 ns, with 0.509 ns
-at the line-error SRAM, from the project's clock report, at the slow corner.
+release-40 and release-41 the tree stage estimated read leads of 0.557 to
+0.637 ns. The routed and extracted layout of release-41 gave 0.502 ns
+(u_tgt_2) to 0.768 ns, with 0.509 ns at the line-error SRAM, from the
+project's clock report, at the slow corner.
 
 12.5 SRAM input hold
 --------------------
@@ -866,11 +867,11 @@ The delay cells slew slowly into the SRAM inputs, whose slow view allows
 0.595 ns. The flow holds the slew at every SRAM data and address input to
 0.45 ns from global routing on, so that a route lengthened by a later repair
 stays within the limit, and the ECO stage buffers any such input that exceeds
-0.45 ns. In release-40 the hold repair after the clock tree added 530 cells,
-69 of them in front of 50 of the 386 SRAM data and address pins. The worst
-slew at an SRAM input was 0.414 ns after the repair at global routing. After
-detailed routing 24 inputs exceeded 0.45 ns, and the ECO buffered them, which
-left 0.447 ns as the worst.
+0.45 ns. In release-40 and release-41 the hold repair after the clock tree
+added 530 cells, 69 of them in front of 50 of the 386 SRAM data and address
+pins. The worst slew at an SRAM input was 0.414 ns after the repair at global
+routing, and after detailed routing 24 inputs exceeded 0.45 ns. The ECO of
+release-41 buffered them, which left 0.447 ns as the worst.
 
 12.6 Quantizer loop
 -------------------
@@ -911,7 +912,8 @@ built.
 | release-39)                              | extraction                     |                        |
 +------------------------------------------+--------------------------------+------------------------+
 | Full design after placement, quantizer   | Slow corner, derates, placed   | -0.053 ns (WNS on clk) |
-| fences (fence1 and release-40)           |                                |                        |
+| fences (fence1, release-40 and           |                                |                        |
+| release-41)                              |                                |                        |
 +------------------------------------------+--------------------------------+------------------------+
 | Full design routed, fences, lane trees   | Slow corner, derates,          | -0.085 ns (WNS on clk) |
 | (fence1)                                 | extracted after the ECO        |                        |
@@ -920,9 +922,12 @@ built.
 | quantizer trees (qtree)                  | routes                         |                        |
 +------------------------------------------+--------------------------------+------------------------+
 | Full design at global route after repair | Slow corner, derates, global   | +0.006 ns (WNS on clk) |
-| (release-40)                             | routes                         |                        |
+| (release-40 and release-41)              | routes                         |                        |
 +------------------------------------------+--------------------------------+------------------------+
 | Full design at sign-off (release-40)     | Slow corner, derates, sign-off | -0.069 ns (WNS on clk) |
+|                                          | extraction                     |                        |
++------------------------------------------+--------------------------------+------------------------+
+| Full design at sign-off (release-41)     | Slow corner, derates, sign-off | +0.051 ns (WNS on clk) |
 |                                          | extraction                     |                        |
 +------------------------------------------+--------------------------------+------------------------+
 
@@ -951,11 +956,17 @@ first full run with fences) and qtree (fence1's placement with the own trees)
 in the table come. With the fences, setup after placement rose from -0.287 ns
 to -0.053 ns. A routed layout with the lane trees still missed by 0.085 ns
 (fence1), and with the own trees setup was met after the repair at global
-routing in release-40. At sign-off, release-40 meets setup on every loop path,
-with +0.032 ns at worst (lane 1). It misses by 0.069 ns on two endpoints, both
-in lane 3's result stage (even_sum[12] and odd_partial[12]), on paths that
-leave the quantizer's output registers on its own tree and end on registers of
-the lane tree.
+routing in release-40 and release-41. At sign-off, release-40 met setup on
+every loop path, with +0.032 ns at worst (lane 1). It missed by 0.069 ns on
+two endpoints, both in lane 3's result stage (even_sum[12] and
+odd_partial[12]), on paths that leave the quantizer's output registers on its
+own tree and end on registers of the lane tree. Release-41 shares every stage
+up to the routed database with release-40. Its ECO sized up two cells in
+lane 3 (a buffer in the quantizer and a NAND gate outside it) and swapped the
+inputs of two others, which took setup on the ECO's own extraction from
+-0.068 ns to +0.051 ns. At sign-off, release-41 meets setup with +0.051 ns at
+worst, on a loop path of lane 1 (left[38]), and the two result-stage endpoints
+of lane 3 now read +0.074 ns (odd_partial[12]) and +0.089 ns (even_sum[12]).
 
 12.7 Lane handoff and line-error path
 -------------------------------------
@@ -964,7 +975,7 @@ The handoff from one lane to the next spans three clocks, including the
 crossing of the bus channel between lanes 1 and 2, which is 199.81 um high.
 The plan put the above register of lane 1 on the north side of the bus channel
 and the transport register of lane 2 on its south side, so that the crossing
-has a full period. In release-40 the placer put the above register of lane 1
+has a full period. In release-41 the placer put the above register of lane 1
 in the south part of the bus channel (centroid at y = 560.7 um) and the
 transport register of lane 2 just south of the channel (y = 491.0 um), so the
 crossing falls inside lane 1, in the stages before its above register, and the
@@ -981,7 +992,7 @@ each of its three segments a full period.
 The outline is 2:1 with the long side north, at 50% starting utilization. It
 is derived from the measured cell and macro area of the synthesized netlist,
 as the floorplan stage computes it on every run. The derivation is given in
-the following table with the figures of release-40. Each flip-flop is counted
+the following table with the figures of release-41. Each flip-flop is counted
 at the size of its scan twin, and one hold delay cell
 (``sg13g2_dlygate4sd3_1``) is budgeted for each SRAM data and address input
 that logic drives.
@@ -1025,7 +1036,7 @@ and 1 face each other across a pin channel, and so do lanes 2 and 3, so the
 upper macro of each pair is placed in R0 with its pins south and the lower one
 in MX with its pins north. The macros of lanes 0 and 3 sit on the north and
 south edges of the core, and the bus channel between lanes 1 and 2 takes the
-rest of the height. The macros as placed in release-40 are given in the
+rest of the height. The macros as placed in release-41 are given in the
 following table, in die coordinates.
 
 +-----------+-----------+-------------+--------+----------------------+----------------------+
@@ -1084,7 +1095,7 @@ with its pins south toward lane 0. The read-data registers of every target
 buffer lie in its pin channel along the pin edge of the macro, 13 to 17 um
 from it, just outside its halo. The placer sets the units in the middle region
 as given in the following table (centroids of their standard cells in
-release-40).
+release-41).
 
 +----------------------------+------------------------+-----------------+---------------------+
 | Unit                       | Instance               | Cells           | Centroid x, y (um)  |
@@ -1113,7 +1124,7 @@ release-40).
 +----------------------------+------------------------+-----------------+---------------------+
 | Line-error path            | u_line_error           | 301             | 1,663, 883          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Output collector           | u_coll                 | 2,928           | 1,876, 137          |
+| Output collector           | u_coll                 | 2,927           | 1,876, 137          |
 +----------------------------+------------------------+-----------------+---------------------+
 | Fabric stage 1 registers   | u_fab                  | 288 flip-flops  | 318, 632            |
 +----------------------------+------------------------+-----------------+---------------------+
@@ -1130,7 +1141,7 @@ would overlap a macro's halo or a fence placed before it is moved by the least
 step that clears it. A cell that a later stage adds joins a fence before each
 legalization when it lies under the quantizer's hierarchy, or when it is a
 buffer, inverter or delay cell whose loads all lie in the fence. The fences
-are dropped before fill. The fences of release-40 are given in the following
+are dropped before fill. The fences of release-41 are given in the following
 table, in die coordinates, with the cells and the padded area at the first
 placement.
 
@@ -1152,7 +1163,7 @@ put its quantizer there and the fence keeps it there. Lane 3 sits beside
 lane 2's macros, with its fence reaching into the bus channel, as the placer
 put its logic in release-38 without fences. Its read-data registers in the
 lower pin channel lie about 240 um south of its base stage, and the paths out
-of them met setup with +0.974 ns at the slow corner (release-40). Lane 3's
+of them met setup with +0.974 ns at the slow corner (release-41). Lane 3's
 line-error writes travel about 510 um north to the buffer. The distributor and
 the decoder sit west of the line-error buffer, between the north edge and
 lane 1's fence, the sequencer at the west side of lane 0's fence, and the
@@ -1162,7 +1173,7 @@ at the west end of the bus channel (section 12.3).
 13.3 Pins
 ---------
 
-Pins follow the interfaces, as placed in release-40 and given in the following
+Pins follow the interfaces, as placed in release-41 and given in the following
 table.
 
 +--------+-------+-----------------------------+------------------------------+----------------------------+
@@ -1204,7 +1215,7 @@ vertical Metal4 supply pins of the SRAMs (``VDD!``, ``VDDARRAY!``, ``VSS!``),
 which all join the core supply. An SRAM row is 219.77 um high and holds 523
 Metal5 tracks at 0.42 um. The strap pitch must leave at least 70% of them,
 366 tracks, free for the bus and the clock trunks that cross the SRAM strips.
-The grid as built in release-40 is given in the following table.
+The grid as built in release-41 is given in the following table.
 
 +------------+-----------------------------------------+----------+------------------------------------+
 | Layer      | Shapes                                  | Width    | Pitch                              |
@@ -1221,11 +1232,11 @@ The grid as built in release-40 is given in the following table.
 +------------+-----------------------------------------+----------+------------------------------------+
 
 The Metal5 straps leave 86.9% of the Metal5 tracks over the SRAMs free
-(release-40, power grid stage). The chip feeds each supply from TopMetal2
+(release-41, power grid stage). The chip feeds each supply from TopMetal2
 straps that cross the TopMetal1 straps in four rows, at y = 157.81, 473.44,
 789.08 and 1,104.70 um, which gives 132 feed points for each net. The static
 IR drop is computed with the supply fed at these points and reads 0.17% on
-VDD (2.01 mV) and 0.20% on VSS (2.41 mV) at sign-off (release-40), against the
+VDD (2.01 mV) and 0.20% on VSS (2.41 mV) at sign-off (release-41), against the
 limit of 2% for each rail.
 
 14 Clocking
@@ -1250,7 +1261,7 @@ of each quantizer have a tree of their own, so the launch and capture clocks
 of a loop path part at most two buffer levels above the registers, where the
 lane tree parts eight levels above them.
 
-The tree as built in release-40 is given in the following table.
+The tree as built in release-41 is given in the following table.
 
 +------------------------+------------------------------------------------------------------------+
 | Part                   | Cells                                                                  |
@@ -1289,7 +1300,7 @@ The tree as built in release-40 is given in the following table.
 |                        | arrival of each clock and 133 in front of the SRAM clock drivers       |
 +------------------------+------------------------------------------------------------------------+
 
-The figures of the tree on the routed and extracted layout of release-40 are
+The figures of the tree on the routed and extracted layout of release-41 are
 given in the following table.
 
 +------------------------------------+---------------------------+---------------------------+---------------------------+
@@ -1305,7 +1316,7 @@ given in the following table.
 | Port registers from the mean       | 0.166 ns (fabric input)   | 0.099 ns                  | 0.064 ns                  |
 | arrival of their clock, worst      |                           |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| SRAM read clock ahead of its       | 0.502 ns (u_tgt_2) to     | 0.288 to 0.435 ns         | 0.164 to 0.299 ns         |
+| SRAM read clock ahead of its       | 0.502 ns (u_tgt_2) to     | 0.288 to 0.435 ns         | 0.164 to 0.300 ns         |
 | registers                          | 0.768 ns                  |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 | Clock slew at any tree pin, worst  | 0.237 ns                  | 0.180 ns                  | 0.143 ns                  |
@@ -1322,7 +1333,7 @@ the skew of 0.880 ns against 0.628 ns in release-39. The late clock arrivals
 at the 103 registers of one quantizer spread over 0.024 ns (lane 0) to
 0.083 ns (lane 1) at the slow corner, read from the same database and SPEF.
 
-The trunk report of release-40 found 1,414.02 um of trunk on Metal4 and
+The trunk report of release-41 found 1,414.02 um of trunk on Metal4 and
 5,156.00 um on Metal5 under the trunk rule, in 107 segments, and one fault: a
 Metal3 pin-access jog of 6.24 um on fab_trunk_root_out at the fab_clk tap
 (fab_tap_west/A). The final stage redrew the other four jogs below Metal4
@@ -1385,12 +1396,12 @@ no separate flat run is made.
 The plan estimated about 30,000 instances, of which about 3,000 are scan
 flip-flops. The first synthesis of the full RTL by Yosys with the flow's
 settings (hierarchical, ABC area script) gave 25,429 cells. The synthesized,
-placed and routed sizes of release-40 are given in the following table.
+placed and routed sizes of release-41 are given in the following table.
 
 +-----------------------------+-------------------+-------------------+-------------------+
 | Item                        | After synthesis   | After placement   | Routed            |
 +=============================+===================+===================+===================+
-| Cells, SRAM macros included | 25,960            | 36,407            | 40,328            |
+| Cells, SRAM macros included | 25,960            | 36,407            | 40,327            |
 +-----------------------------+-------------------+-------------------+-------------------+
 | SRAM macros                 | 9                 | 9                 | 9                 |
 +-----------------------------+-------------------+-------------------+-------------------+
@@ -1398,7 +1409,7 @@ placed and routed sizes of release-40 are given in the following table.
 +-----------------------------+-------------------+-------------------+-------------------+
 | Clock gates                 | 20                | 20                | 20                |
 +-----------------------------+-------------------+-------------------+-------------------+
-| Buffers and inverters       | 4,222             | 9,483             | 11,180            |
+| Buffers and inverters       | 4,222             | 9,483             | 11,179            |
 +-----------------------------+-------------------+-------------------+-------------------+
 | Delay cells                 | 0                 | 0                 | 1,445             |
 +-----------------------------+-------------------+-------------------+-------------------+
@@ -1452,31 +1463,33 @@ layout are given in the following table.
 |                    | and the router again on what changed) until no net breaks the rule or       |
 |                    | three rounds are spent. Extraction at the three corners.                    |
 +--------------------+-----------------------------------------------------------------------------+
-| ECO                | Up to three incremental rounds that repair hold with no loss of setup,      |
-|                    | slew, capacitance, SRAM inputs over 0.45 ns and antennas. Each round also   |
-|                    | buffers the driver of every net over the slew or capacitance limit on the   |
-|                    | extraction. Unchanged cells stay in place, and only the nets of new,        |
+| ECO                | Up to three incremental rounds. Each round first buffers the driver of      |
+|                    | every net over the slew or capacitance limit on the extraction, then        |
+|                    | repairs slew and capacitance, sizes the cells of the last setup misses      |
+|                    | (0.05 ns margin), buffers SRAM inputs over 0.45 ns and repairs hold with    |
+|                    | no loss of setup. Unchanged cells stay in place, and only the nets of new,  |
 |                    | resized or moved cells are routed again.                                    |
 +--------------------+-----------------------------------------------------------------------------+
 | Final              | Trunk pin jogs below Metal4 redrawn as via stacks and Metal4 or Metal5      |
 |                    | legs (section 14), then database, netlist, SPEF at three corners and GDS    |
 +--------------------+-----------------------------------------------------------------------------+
 
-Several of these settings are not stock values, for the reasons that follow.
-A target density of 0.90 keeps each quantizer's cells closer together. On the
+Several of these settings are not stock values, for the reasons that follow. A
+target density of 0.90 keeps each quantizer's cells closer together. On the
 revised RTL, setup at global routing read -0.695 ns at 0.90 against -0.879 ns
 at 0.75, and 0.95 gave no more. The platform's layer RC overstates the
 capacitance of the quantizers' short nets at global routing by about a
 quarter, so no setup repair was judged there in release-36. The values fitted
 to the kit's extraction of release-36's routed layout read within 4% of the
 extraction on those nets, and setup is now repaired at global routing, where
-new cells still get routes of their own. The ECO does not repair setup,
-because sizing on the extracted layout gained 0.10 ns and lost it and 0.10 ns
-more once the resized cells were routed again. An ECO round that routed every
-net again lost 0.12 ns against the route in release-36 and left ten nets over
-the antenna rule, so a round now routes only the nets that it touched. The
-trials behind these choices are recorded in the run record "Repair at global
-route and the incremental ECO".
+new cells still get routes of their own. The ECO repairs setup only by sizing
+the cells of the last few failing endpoints. In release-36, sizing 124 cells
+on the extracted layout gained 0.10 ns and lost it and 0.10 ns more once the
+resized cells were routed again, and sizing a few cells moves few wires. An
+ECO round that routed every net again lost 0.12 ns against the route in
+release-36 and left ten nets over the antenna rule, so a round now routes only
+the nets that it touched. The trials behind these choices are recorded in the
+run record "Repair at global route and the incremental ECO".
 
 The fences and the quantizer trees answer the setup miss of release-38 and
 release-39 in the quantizer loops (section 12.6). Of the five fills tried from
@@ -1489,8 +1502,8 @@ placed lay on the worst path of the routed layout. The resizer judges wires by
 its own estimate, and in fence1 it left six distributor nets over the 1.0 ns
 slew limit, which the router had taken round the crowded area north of the
 lane 0 and lane 1 fences. Each ECO round therefore buffers the nets that are
-over the limits on the extraction. These runs are recorded in the run record
-"Quantizer fences and clock trees". The router reaches a few trunk buffer pins
-by short jogs below Metal4, which the trunk rule forbids, and the final stage
-redraws them as recorded in the run record "Trunk pin access redrawn after
-routing".
+over the limits on the extraction, before the resizer runs. These runs are
+recorded in the run record "Quantizer fences and clock trees". The router
+reaches a few trunk buffer pins by short jogs below Metal4, which the trunk
+rule forbids, and the final stage redraws them as recorded in the run record
+"Trunk pin access redrawn after routing".
