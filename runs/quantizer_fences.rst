@@ -123,3 +123,7 @@ fence2's routed layout read -0.212 ns at a configuration register (``u_cfg/activ
 had 138 electrical misses, 100 of them in the distributor, whose nets the router took round the
 crowded area north of the lane 0 and lane 1 fences. With the quantizer trees the repair passes
 left no miss, and the routed layout of fence3 had one.
+
+Release-40 and release-41 were built with these changes at 8 threads and read the same as
+fence3 through global route. Release-41, with the ECO sizing, met setup at sign-off with
++0.051 ns (run record "Sign-off of release-40 and release-41").

@@ -113,3 +113,8 @@ connectivity and read-back checks were not seen failing again after the step was
 stub that reaches two pins and a pin reached by a wire rather than a via did not occur, so the
 code for them has not run. A macro counts as a solid block on each layer that it uses, which may
 refuse a leg that would be clean next to a macro.
+
+In release-41 the step fixed four of five jogs in the final stage and left a 6.24 um Metal3 jog
+at ``fab_tap_west/A``, where another net's Metal4 wire (net5828) runs 1.3 um from the pin along
+the whole leg. The trunk report fails on that jog alone (run record "Sign-off of release-40 and
+release-41").

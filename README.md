@@ -17,19 +17,26 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is not signed off. Release
-1.0 is commit `f7971cd`, built by release-39: `make signoff` in a fresh clone
-with an empty home folder, followed by `signoff run --release` as its last
-step. `make signoff` ended with `SIGNOFF OPEN`: 27 checks passed, among them
-DRC, LVS, routing, antennas, parasitics, equivalence, the benches on the RTL
-and both netlists, coverage, mutants, clocks, hold in both modes at every
-corner, slew, capacitance and fanout, power and IR drop. Setup in the lanes'
-quantizer loops misses by 0.545 ns and is the one open check. Of the own
-checks, clock slew at every tree pin, TopMetal2, the kit's antenna deck, the
-four-state run and scan shift through all nine chains pass, and the trunk
-report fails on 6.72 um of pin-access stubs on Metal3. `signoff run
---release`, where nothing may be open, ended with `SIGNOFF FAIL` on setup
-alone (28 passed). Release-39 is recorded in `runs/signoff_05_release_39.rst`.
+The block passes sign-off. Release 1.1 is commit `5a24eed`, built by
+release-41: `make signoff` in a fresh clone with an empty home folder at 8
+threads, in which the sign-off command ended with `SIGNOFF PASS` (all 28
+checks that apply passed), among them setup and hold in both modes at every
+corner, DRC, LVS, routing, antennas, parasitics, equivalence, the benches on
+the RTL and both netlists, coverage, mutants, clocks, slew, capacitance and
+fanout, power and IR drop. `signoff run --release` in the same clone passed as
+well. Of the own checks, clock slew at every tree pin, TopMetal2, the kit's
+antenna deck, the four-state run and scan shift through all nine chains pass,
+and the trunk report fails on one 6.24 um Metal3 jog at the fab_clk tap (open
+items). Release-40 and release-41 are recorded in
+`runs/signoff_06_release_41.rst`. Release 1.0 (commit `f7971cd`, release-39)
+missed setup by 0.545 ns. Commits after `5a24eed` change only documents,
+records, the README and `signoff/pending`.
+
+Setup was closed in the layout, with the RTL unchanged. Each lane's quantizer
+is placed in an exclusive fence about 295 um square, its registers have a
+clock tree of their own, hold repair may no longer cost setup, and the ECO
+sizes the last few setup misses on the extracted layout
+(`runs/quantizer_fences.rst`).
 
 The RTL is frozen at commit `92247d1`, the last change under `rtl/`. The
 change since the first freeze (`18d7088`) gives each lane its own copy of the
@@ -40,57 +47,50 @@ The outline, 2525.28 x 1262.52 um, is stated in the specification (section
 
 Targets against measured results are listed in the following table. Every
 figure names its run; runs are recorded in `runs/runs.csv` and the records
-beside it, and the sign-off figures of release-39 in `runs/signoff.csv`.
+beside it, and the sign-off figures of release-41 in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, 512 x 64 subframe | 7.99 pixels per clock or more | 8.00 | release-39 (bench `test=workload`) |
-| 1024 x 600 subframe drained | 81,944 clocks or fewer | 76,825 | release-39 (bench `test=frame`) |
-| RTL coverage (lines, branches) | 90% | 100%, 100% | release-39 |
-| Mutants caught (all, control) | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; the two survivors proven equivalent in functional mode | release-39; proofs in `runs/mutant_proofs.rst` |
-| Size | about 30,000 instances (ceiling 60,000 cells) | 25,951 cells after synthesis, 40,929 routed (5,228 of them tie cells) | release-39 |
-| Outline | 2:1, long side north, 50% starting utilization; die at most 3,188,220 um2 | 2525.28 x 1262.52 um (3,188,217 um2), 50.07% at the start | release-39 |
-| Placed setup WNS, `clk` / `fab_clk` (slow, derated) | -0.42 / -0.38 ns or better at placement | -0.287 / +1.841 ns | release-39 (ci-39 read the same) |
-| Setup, func, slow, sign-off | no negative slack | **-0.545 ns** (174 endpoints, quantizer loops) | release-39 |
-| Hold, both modes, every corner | no negative slack | +0.081 ns worst (shift, fast) | release-39 |
-| Register clock-pin slew at typical | 150 ps | 86.4 ps | release-39 |
-| Clock slew at every tree pin, every corner and mode | 0.5 ns | 0.268 ns worst (slow) | release-39 (own script) |
-| Port registers from the mean clock arrival | 3% of the period or 500 ps | 0.255 ns worst | release-39 |
-| SRAM read clock ahead of its registers, slow | 0.3 ns (plan) | 0.358 to 0.701 ns | release-39 (own clock report, `runs/sram_read_lead.rst`) |
-| Clock trunks on Metal4 and Metal5 under the double rule | every segment | 6.93 mm under the rule, **6.72 um** of pin stubs on Metal3 | release-39 (own trunk report) |
-| Static IR drop, supply fed at the chip's TopMetal2 crossings | 2% per rail | 0.16% | release-39 |
-| Power at the workload | none given | 118.0 mW | release-39 |
-| DRC, LVS, routing | clean | 0 markers, LVS passed, no open or short | release-39 |
-| Antenna, sign-off | the kit's rule | 0 nets | release-39 |
-| Antenna, the kit's deck on the GDS (stands in for the SRAM inputs, whose LEF has no antenna area) | no marker | no marker | release-39 (own script) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; SRAM inputs 0.443 ns worst against 0.595 ns | release-39 |
-| TopMetal2 left to the chip | no shape | none | release-39 (own script) |
-| Scan shift through every chain | no wrong or unknown bit | 9 chains, 0 wrong | release-39 (own script) |
-| No unknown control output after reset | four-state run | none | release-39 (own script) |
+| Sustained throughput, 512 x 64 subframe | 7.99 pixels per clock or more | 8.00 | release-41 (bench `test=workload`) |
+| 1024 x 600 subframe drained | 81,944 clocks or fewer | 76,825 | release-41 (bench `test=frame`) |
+| RTL coverage (lines, branches) | 90% | 100%, 100% | release-41 |
+| Mutants caught (all, control) | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; the two survivors proven equivalent in functional mode | release-41; proofs in `runs/mutant_proofs.rst` |
+| Size | about 30,000 instances (ceiling 60,000 cells) | 25,951 cells after synthesis, 40,318 routed (sign-off's count) | release-41 |
+| Outline | 2:1, long side north, 50% starting utilization; die at most 3,188,220 um2 | 2525.28 x 1262.52 um (3,188,217 um2), 50.07% at the start | release-41 |
+| Placed setup WNS, `clk` / `fab_clk` (slow, derated) | -0.42 / -0.38 ns or better at placement | -0.053 / +1.373 ns | release-41 (ci-41 read the same) |
+| Setup, func, slow, sign-off | no negative slack | +0.051 ns (quantizer loop, lane 1) | release-41 |
+| Hold, both modes, every corner | no negative slack | +0.093 ns worst (shift, fast) | release-41 |
+| Register clock-pin slew at typical | 150 ps | 102.5 ps | release-41 |
+| Clock slew at every tree pin, every corner and mode | 0.5 ns | 0.237 ns worst (slow) | release-41 (own script) |
+| Port registers from the mean clock arrival | 3% of the period or 500 ps | 0.219 ns worst | release-41 |
+| Clock trunks on Metal4 and Metal5 under the double rule | every segment | 6.57 mm under the rule, **6.24 um** on Metal3 at one pin | release-41 (own trunk report) |
+| Static IR drop, supply fed at the chip's TopMetal2 crossings | 2% per rail | 0.20% | release-41 |
+| Power at the workload | none given | 116.6 mW | release-41 |
+| DRC, LVS, routing | clean | 0 markers, LVS passed, no open or short | release-41 |
+| Antenna, sign-off | the kit's rule | 0 nets | release-41 |
+| Antenna, the kit's deck on the GDS (stands in for the SRAM inputs, whose LEF has no antenna area) | no marker | no marker (511 s) | release-41 (own script) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; SRAM inputs 0.447 ns worst against 0.595 ns | release-41 |
+| TopMetal2 left to the chip | no shape | none | release-41 (own script) |
+| Scan shift through every chain | no wrong or unknown bit | 9 chains, 708 cycles, 0 wrong | release-41 (own script) |
+| No unknown control output after reset | four-state run | none | release-41 (own script) |
 
 ## Open items
 
-Every miss of the sign-off command and of the own checks stands in
-`signoff/pending` with its figure and cause. In short:
+Every miss of the own checks stands in `signoff/pending` with its figure and
+cause. In short:
 
-- Setup misses by 0.545 ns in the quantizer loops, which hold two
-  quantizations in one clock (46 cells and 35 logic levels on the pair alone).
-  Repair at global route on layer RC fitted to the kit's extraction and a
-  placement density of 0.9 took it from -0.921 ns (release-36) to -0.545 ns.
-  Sizing after the tree and after routing, reverted placer buffers, quantizer
-  regions and three RTL forms were tried and made it worse
-  (`runs/quantizer_loop_revision.rst`, `runs/route_repair_runs.rst`). Closing
-  it needs a loop of fewer logic levels.
-- The trunk report fails on 6.72 um of pin-access stubs on Metal3 at two trunk
-  buffers. The router picks the pin access and jogs to the trunk's track. Full
-  and incremental reroutes and the router's via access layer at Metal4 left
-  stubs of 0.96 to 10 um; no placement or script that reaches the pins by via
-  stacks alone was built (`runs/trunk_stub_trials.rst`).
+- The trunk report fails on one Metal3 jog of 6.24 um at the input of the
+  fab_clk tap (`fab_tap_west/A`). The final stage redraws trunk pin jogs below
+  Metal4 as via stacks and Metal4 or Metal5 legs (four of five in release-41),
+  but another net's Metal4 wire runs beside this pin, so no leg keeps the trunk
+  rule's spacing (`runs/trunk_access.rst`, `runs/signoff_06_release_41.rst`).
+  Rerouting the blocking net was not tried.
+- Setup is met by 0.051 ns. The quantizer fences lie close to the routing
+  limit: at a fence fill of 0.60 and 0.75 the global route overflowed inside a
+  fence, and the flow then stops at global route (`runs/quantizer_fences.rst`).
 - The ECO reroutes only the nets of the cells that it changes, plus every
   trunk net and both clock pin nets: on release-38 its router broke three
   trunk nets that it had not been given (`runs/signoff_04_release_38.rst`).
-  Setup is not repaired in the ECO, since the resized cells lost their gain
-  once routed again (`runs/route_repair_runs.rst`).
 - Sign-off's mutant draw leaves two control mutants alive
   (`crake_collector.sv` line 246, `crake_lane.sv` line 129). Both are proven
   equivalent in functional mode by SBY (`tests/formal/run_proofs.sh`); the
@@ -102,7 +102,8 @@ Every miss of the sign-off command and of the own checks stands in
 - The Liberty models of `make views` carry the derates of their corner but
   assume a sharp edge at each port. With the SDC's driver at the ports their
   clock-to-output delays are up to 36 ps short at slow, and their input hold
-  slack up to 6 ps high at fast (`runs/views_model_check.rst`).
+  slack up to 6 ps high at fast (`runs/views_model_check.rst`). They were
+  compared with the block on release-39's layout only.
 - 5,228 of the cells are tie cells on the reset pins of flip-flops without a
   reset, since the kit has no scan flip-flop without a reset pin.
 
@@ -122,7 +123,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make bench` | The testbench runs on the RTL, judged by `signoff` |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each from the database of the stage before |
 | `make check-floorplan`, `make early` | Floorplan and scan settings check, early sign-off on the placed database |
-| `make stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Scan chains, clock trees, global route with setup, slew and hold repair, detailed route with antenna rounds, the ECO rounds on the extracted layout, and the final database, DEF, netlist, SPEF per corner and GDS in `build/flow/final` |
+| `make stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Scan chains, clock trees (with one tree for each quantizer), global route with setup, slew and hold repair, detailed route with antenna rounds, the ECO rounds on the extracted layout, and the final database with the trunk pin jogs redrawn, DEF, netlist, SPEF per corner and GDS in `build/flow/final` |
 | `make views` | The hand-off views in `build/flow/final/views`, one OpenROAD session each: GDS, abstract LEF, gate netlist with the scan chain list, CDL and Verilog netlists with every cell for LVS, SPEF per corner, SDC per mode, and a max and a min Liberty model for each mode and corner (`make view-NAME` rebuilds one; integration notes, section 10) |
 | `make signoff` | Rebuilds every stage that changed, the views, runs every check of `signoff` (writing `runs/signoff.csv`), then the project's own checks (`make own-checks`: clock slew at every tree pin per corner and mode, trunk report, TopMetal2 rule, the kit's antenna deck on the GDS, four-state run, scan shift through every chain) |
 | `tests/formal/run_proofs.sh` | The equivalence proofs of the two mutants that sign-off's draw leaves alive (`runs/mutant_proofs.rst`) |
