@@ -72,3 +72,4 @@ eco-S2,J,the ECO of commit 5a24eed (sizing of the last setup misses; detoured ne
 release-40,J,make signoff in a clean clone of 152e0ee with an empty HOME at 8 threads (fences and quantizer clock trees; trunk pin access): SIGNOFF FAIL on setup alone (27 passed; -0.069 ns on two lane 3 result-stage endpoints); own checks stopped during the kit antenna deck,signoff,-0.069,-0.109,,,0.168,0.093,,0,570104,,25951,40319,signoff_06_release_41.rst
 ci-41,J,clean CI run of commit 4024508 from a fresh clone with an empty HOME (.ci/run 625 s at 4 threads): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target,place,-0.053,-0.201,1.373,0.000,-0.673,-0.275,,0 (global route 20.4%),507762,0.5190,25960,36398,flow_checks.rst
 release-41,J,make signoff in a clean clone of 5a24eed with an empty HOME at 8 threads (release-40 with ECO sizing of the last setup misses): SIGNOFF PASS (28 passed) and signoff --release SIGNOFF PASS (29 passed); own checks pass but the trunk report (one 6.24 um Metal3 jog),signoff,0.051,0.000,,,0.168,0.093,,0,570123,,25951,40318,signoff_06_release_41.rst
+ci-42,J,clean CI run of commit bb22058 from a fresh clone with an empty HOME (.ci/run 673 s at 4 threads): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target,place,-0.053,-0.201,1.373,0.000,-0.673,-0.275,,0 (global route 20.4%),507762,0.5190,25960,36398,flow_checks.rst
