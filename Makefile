@@ -31,6 +31,8 @@ RTL        := $(shell python3 -c "import json; print(' '.join(json.load(open('de
 FLOW_TCL   := flow/common.tcl flow/settings.tcl flow/grade_setup.tcl \
               $(SDC) flow/crake_dth_shift.sdc
 SIGNOFF    := signoff/crake_dth.toml
+# Trunk wires and the pin access step, read by the route, ECO and final stages
+TRUNK_TCL  := flow/trunk_wires.tcl flow/trunk_access.tcl
 
 # =============================================================================
 # Stage runner
@@ -136,15 +138,15 @@ grt: cts
 	    env CRAKE_ROUTE_STEP=global CRAKE_ROUTE_TRIAL=$(ROUTE_TRIAL) $(OPENROAD) flow/route.tcl)
 
 route: grt
-	$(call stage,5_2_route,$(RESULTS)/5_2_route.odb,flow/route.tcl $(FLOW_TCL) $(RESULTS)/5_1_grt.odb,\
+	$(call stage,5_2_route,$(RESULTS)/5_2_route.odb,flow/route.tcl flow/trunk_route.tcl $(TRUNK_TCL) $(FLOW_TCL) $(RESULTS)/5_1_grt.odb,\
 	    env CRAKE_ROUTE_STEP=detailed CRAKE_ROUTE_TRIAL=$(ROUTE_TRIAL) $(OPENROAD) flow/route.tcl)
 
 eco: route
-	$(call stage,5_3_eco,$(RESULTS)/5_3_eco.odb,flow/eco.sh flow/eco.tcl $(FLOW_TCL) $(RESULTS)/5_2_route.odb,\
+	$(call stage,5_3_eco,$(RESULTS)/5_3_eco.odb,flow/eco.sh flow/eco.tcl flow/trunk_wires.tcl $(FLOW_TCL) $(RESULTS)/5_2_route.odb,\
 	    flow/eco.sh $(OPENROAD))
 
 final: eco
-	$(call stage,6_final,$(FINAL)/crake_dth.gds,flow/final.tcl flow/trunk_access.tcl $(FLOW_TCL) $(RESULTS)/5_3_eco.odb,\
+	$(call stage,6_final,$(FINAL)/crake_dth.gds,flow/final.tcl $(TRUNK_TCL) $(FLOW_TCL) $(RESULTS)/5_3_eco.odb,\
 	    $(OPENROAD) flow/final.tcl)
 
 # =============================================================================

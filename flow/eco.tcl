@@ -22,6 +22,7 @@ dict for {corner scale} $extraction_scale {
 set block       [ord::get_db_block]
 set fill_cells  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set hold_margin 0.05
+set setup_margin 0.05
 set drc_report  [file join $reports_dir 5_3_eco_drc.rpt]
 
 proc write_summary {rerouted} {
@@ -142,8 +143,14 @@ if {$electrical} {
         repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
     }
 }
-if {!$setup_met} {
-    repair_timing -setup -skip_last_gasp -skip_buffering -setup_margin 0.05 -max_passes 10 \
+# The first round sizes the cells of the last endpoints under the margin,
+# even where setup is met, since sign-off's reading lies within a few ps of
+# the flow's: the first run with the trunks routed alone read +0.004 ns at
+# route and would have gone to sign-off unsized. Later rounds size only
+# below zero: in trunk-t2 a second round of sizing from +0.035 ns read
+# +0.022 ns once routed. Only setup below zero makes a round run on its own.
+if {$setup < 0 || ($round == 1 && $setup < $setup_margin)} {
+    repair_timing -setup -skip_last_gasp -skip_buffering -setup_margin $setup_margin -max_passes 10 \
         -sequence "sizeup,swap"
 }
 set sram_buffers 0
@@ -195,29 +202,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The router of an ECO session breaks the wide trunk wires that it reads
-# from the database when it routes near them: it dropped the Metal5 segment
-# of fab_clk at its die-edge pin (ODB-0395 at extraction) and left three
-# trunk nets of release-38 open, which only sign-off's LVS found. The nets of
-# the clock pins and every net under the trunk rule are therefore routed
-# again in each round, after a reconnection that gives them new guides.
-set trunk_rule [$block findNonDefaultRule $::grade_trunk_rule]
-if {$trunk_rule eq "NULL"} {
-    error "eco: no rule $::grade_trunk_rule in the database"
-}
-foreach net [$block getNets] {
-    set port_net 0
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] in {clk fab_clk}} {
-            set port_net 1
-        }
+# The trunks keep their wires: they are held fixed while the router works
+# (trunk_wires.tcl), since a router that reads them breaks them (three trunk
+# nets of release-38 were left open). A repair that touches a trunk net
+# stops the round.
+source [file join [file dirname [info script]] trunk_wires.tcl]
+set trunk_nets [trunk_net_list]
+foreach net $trunk_nets {
+    if {[dict exists $touched [$net getName]]} {
+        error "eco: round $round touches trunk net [$net getName]"
     }
-    if {!$port_net && [$net getNonDefaultRule] ne $trunk_rule} continue
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -227,6 +221,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 puts "eco: round $round reroutes [dict size $touched] nets"
 elapsed "repair"
+hold_trunks $trunk_nets
 
 # =============================================================================
 # Route, write and extract
@@ -239,6 +234,7 @@ if {[llength $unrouted]} {
     error "eco: [llength $unrouted] nets without wires after round $round: [lrange $unrouted 0 9]"
 }
 antenna_rounds eco $drc_report
+release_trunks
 set unrouted [unrouted_nets]
 if {[llength $unrouted]} {
     error "eco: [llength $unrouted] nets without wires after the antenna rounds: [lrange $unrouted 0 9]"

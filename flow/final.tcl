@@ -26,8 +26,9 @@ if {[regexp {violation|ERROR} $text]} {
 check_supply_pins
 check_macros
 
-# The router reaches a few trunk buffer pins by a jog below Metal4; those
-# pin connections are redrawn as via stacks and trunk-layer legs.
+# The trunks are routed alone and their pin jogs redrawn in the route stage;
+# the pin access step runs here again on the final wires and should find no
+# jog below Metal4.
 source [file join [file dirname [info script]] trunk_access.tcl]
 elapsed "trunk pin access"
 

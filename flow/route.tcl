@@ -200,6 +200,43 @@ if {[regexp {violation|ERROR} $text]} {
 elapsed "fill"
 
 # =============================================================================
+# Clock trunks first
+# =============================================================================
+# Routed with every other net, the router reached a trunk buffer pin in a
+# crowded place by a jog below Metal4 that no later redraw could replace
+# (fab_tap_west/A on release-41, among the bus registers). The trunks are
+# routed alone first, in a session of their own on a copy of this database
+# (trunk_route.tcl), and held fixed here while the other nets are routed
+# round them and through the antenna rounds.
+source [file join [file dirname [info script]] trunk_wires.tcl]
+set trunk_base  [file join $results_dir 5_2_trunk]
+set trunk_items [file join $results_dir 5_2_trunk_items.tcl]
+file delete $trunk_items
+write_db $trunk_base.odb
+set openroad [auto_execok openroad]
+if {$openroad eq ""} {
+    set openroad [info nameofexecutable]
+}
+set trunk_log [file join $work_dir logs ihp-sg13g2 $design_name base 5_2_trunk_route.log]
+file mkdir [file dirname $trunk_log]
+if {[catch {exec env CRAKE_TRUNK_DB=$trunk_base.odb CRAKE_TRUNK_ITEMS=$trunk_items CRAKE_WORK=$work_dir \
+                {*}$openroad -no_init -threads [ord::thread_count] -exit \
+                [file join [file dirname [info script]] trunk_route.tcl] > $trunk_log 2>@1} output]} {
+    error "route: the trunk session failed (log $trunk_log):\n[string range $output end-2000 end]"
+}
+file delete $trunk_base.odb
+if {![file exists $trunk_items]} {
+    error "route: the trunk session wrote no $trunk_items (log $trunk_log)"
+}
+set trunk_nets [trunk_net_list]
+set routed_trunks [read_trunk_items $trunk_items]
+if {[dict size $routed_trunks] != [llength $trunk_nets]} {
+    error "route: [dict size $routed_trunks] trunk nets routed alone, [llength $trunk_nets] in the database"
+}
+hold_trunks $trunk_nets $routed_trunks
+elapsed "trunks routed alone"
+
+# =============================================================================
 # Detailed route
 # =============================================================================
 set drc_report [file join $reports_dir 5_2_route_drc.rpt]
@@ -208,6 +245,11 @@ elapsed "detailed route"
 
 set antenna_nets [antenna_rounds route $drc_report]
 elapsed "antenna repair"
+
+# The trunks are routed nets again before any check or extraction; the
+# antenna count now takes them in too.
+release_trunks
+set antenna_nets [antenna_count]
 
 # =============================================================================
 # Routed database and figures

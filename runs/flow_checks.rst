@@ -189,3 +189,23 @@ Trunk pin access
 with a connectivity check of every trunk net and with a read-back of every edited wire. The
 checks were each seen failing on planted faults, as recorded in the run record "Trunk pin access
 redrawn after routing".
+
+Trunks routed alone and held
+----------------------------
+
+The route stage and the ECO hold the trunk nets as fixed shapes while the router works on the
+other nets, and write them back afterwards (``flow/trunk_wires.tcl``). A held net must be one
+connected group with all of its pins. The check was run on a bad input made outside the
+repository, as recorded in the run record "Clock trunks routed ahead of the other nets".
+
+====  ==========================================  =======================================  ====
+No.   Bad input                                   Stopped by                               Exit
+====  ==========================================  =======================================  ====
+18    trunk-t1's trunk items with one Via4 of     ``hold_trunks``, fab_trunk_root_out      1
+      fab_trunk_root_out removed, held on         falls into 2 parts
+      trunk-t1's routed database
+====  ==========================================  =======================================  ====
+
+The tool's line::
+
+    18 Error: bad_hold.tcl, 4 trunk: fab_trunk_root_out falls into 2 parts (0 without a pin)

@@ -73,3 +73,6 @@ release-40,J,make signoff in a clean clone of 152e0ee with an empty HOME at 8 th
 ci-41,J,clean CI run of commit 4024508 from a fresh clone with an empty HOME (.ci/run 625 s at 4 threads): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target,place,-0.053,-0.201,1.373,0.000,-0.673,-0.275,,0 (global route 20.4%),507762,0.5190,25960,36398,flow_checks.rst
 release-41,J,make signoff in a clean clone of 5a24eed with an empty HOME at 8 threads (release-40 with ECO sizing of the last setup misses): SIGNOFF PASS (28 passed) and signoff --release SIGNOFF PASS (29 passed); own checks pass but the trunk report (one 6.24 um Metal3 jog),signoff,0.051,0.000,,,0.168,0.093,,0,570123,,25951,40318,signoff_06_release_41.rst
 ci-42,J,clean CI run of commit bb22058 from a fresh clone with an empty HOME (.ci/run 673 s at 4 threads): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target,place,-0.053,-0.201,1.373,0.000,-0.673,-0.275,,0 (global route 20.4%),507762,0.5190,25960,36398,flow_checks.rst
+trunk-t1,J,from release-41's 5_1_grt: trunks routed alone in a session of their own and held as fixed shapes through detailed route and the ECO; trunk report PASS on the routed and final databases (flow figures after the ECO),eco,0.004,0.000,,,0.156,0.040,,0,570144,,25951,40315,trunk_preroute.rst
+trunk-t2,J,trunk-t1's routed database; ECO sizes under its 0.05 ns setup margin in every round that runs: +0.035 ns after round 1 and +0.022 ns after round 2 (flow figures),eco,0.022,0.000,,,0.156,0.040,,0,570155,,25951,40315,trunk_preroute.rst
+trunk-t3,J,trunk-t1's routed database; ECO sizes under the margin in the first round only (committed flow): +0.035 ns (flow figures),eco,0.035,0.000,,,0.156,0.040,,0,,,25951,,trunk_preroute.rst
