@@ -143,12 +143,9 @@ if {$electrical} {
         repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
     }
 }
-# The first round sizes the cells of the last endpoints under the margin,
-# even where setup is met, since sign-off's reading lies within a few ps of
-# the flow's: the first run with the trunks routed alone read +0.004 ns at
-# route and would have gone to sign-off unsized. Later rounds size only
-# below zero: in trunk-t2 a second round of sizing from +0.035 ns read
-# +0.022 ns once routed. Only setup below zero makes a round run on its own.
+# The first round also sizes endpoints that meet setup by less than the
+# margin (trunk-t1 read +0.004 ns at route). Later rounds size only below
+# zero, since sizing again in trunk-t2 lost 0.013 ns once routed.
 if {$setup < 0 || ($round == 1 && $setup < $setup_margin)} {
     repair_timing -setup -skip_last_gasp -skip_buffering -setup_margin $setup_margin -max_passes 10 \
         -sequence "sizeup,swap"

@@ -1,15 +1,9 @@
 # -----------------------------------------------------------------------------
 # trunk_route.tcl : clock trunks routed ahead of every other net
 # -----------------------------------------------------------------------------
-# Started by route.tcl, in a session of its own, on a copy of the placed and
-# filled database (CRAKE_TRUNK_DB). Every signal net other than the trunks
-# loses its pins here, so global and detailed routing see only the trunk
-# nets, the cells' pin shapes, the block pins (as obstructions), the power
-# grid and the macros, and reach
-# each trunk buffer pin by a plain via stack. Where a jog below Metal4 is
-# left all the same, the final stage's pin access step redraws it. The
-# trunk wires are written to CRAKE_TRUNK_ITEMS for the stage, which holds
-# them fixed while it routes the other nets.
+# Runs on a copy of the filled database. Every other signal net loses its
+# pins, so the router reaches each trunk buffer pin with nothing else in the
+# way; the stage then holds these wires while it routes the rest.
 source [file join [file dirname [info script]] common.tcl]
 
 foreach name {CRAKE_TRUNK_DB CRAKE_TRUNK_ITEMS} {

@@ -1,9 +1,6 @@
 # -----------------------------------------------------------------------------
-# trunk_wires.tcl : trunk nets, their wires as item lists, and trunk wires held
-#                   as fixed shapes while the router works on other nets
+# trunk_wires.tcl : trunk wire items, held as fixed shapes
 # -----------------------------------------------------------------------------
-# Sourced by route.tcl, trunk_route.tcl, eco.tcl and trunk_access.tcl on a
-# loaded database.
 
 # =============================================================================
 # Settings
