@@ -665,7 +665,7 @@ The block has two modes, given in the following table.
 
 Full scan uses nine chains, and no chain mixes clocks. The chains are given in
 the following table, with the lengths that the flow stitched from the 3,340
-flip-flops of release-41 (section 16).
+flip-flops of release-42 (section 16).
 
 +---------+----------+------------------------------------------------+------------------+
 | Chain   | Clock    | Content                                        | Length           |
@@ -819,11 +819,11 @@ The last segment has 3.592 ns from the stage 2 clock to the east pin, so
 third of the bus channel and stage 2 in the east third, about 850 um apart.
 The placement is not constrained. In release-38 the placer put both stages
 near the middle of the channel (x = 1,208 um and 1,341 um). In release-40
-and release-41, where the fences of lanes 1 and 3 reach into the channel, it
+to release-42, where the fences of lanes 1 and 3 reach into the channel, it
 put both at its west end, with the centroid of stage 1 at x = 318 um and that
 of stage 2 at x = 386 um. The last segment is then about 2,140 um long and
-buffered. The fabric bus met setup with a worst slack of +0.980 ns at
-sign-off, on the last segment (release-41), against +1.320 ns in release-38.
+buffered. The fabric bus met setup with a worst slack of +0.994 ns at
+sign-off, on the last segment (release-42), against +1.320 ns in release-38.
 
 12.4 SRAM read
 --------------
@@ -842,10 +842,10 @@ its read-data registers, twice the planned lead. In release-36, which aimed at
 to 0.22 ns slower than the tree stage's estimate, and the lead of the
 line-error SRAM fell to 0.230 ns. The write clocks are aligned with the
 registers that drive the write port, which have no read path behind them. In
-release-40 and release-41 the tree stage estimated read leads of 0.557 to
-0.637 ns. The routed and extracted layout of release-41 gave 0.502 ns
-(u_tgt_2) to 0.768 ns, with 0.509 ns at the line-error SRAM, from the
-project's clock report, at the slow corner.
+release-40 to release-42 the tree stage estimated read leads of 0.557 to
+0.637 ns. The routed and extracted layout of release-42 gave 0.465 ns at the
+line-error SRAM to 0.727 ns (u_tgt_0), from the project's clock report, at the
+slow corner.
 
 12.5 SRAM input hold
 --------------------
@@ -867,11 +867,13 @@ The delay cells slew slowly into the SRAM inputs, whose slow view allows
 0.595 ns. The flow holds the slew at every SRAM data and address input to
 0.45 ns from global routing on, so that a route lengthened by a later repair
 stays within the limit, and the ECO stage buffers any such input that exceeds
-0.45 ns. In release-40 and release-41 the hold repair after the clock tree
+0.45 ns. In release-40 to release-42 the hold repair after the clock tree
 added 530 cells, 69 of them in front of 50 of the 386 SRAM data and address
 pins. The worst slew at an SRAM input was 0.414 ns after the repair at global
-routing, and after detailed routing 24 inputs exceeded 0.45 ns. The ECO of
-release-41 buffered them, which left 0.447 ns as the worst.
+routing. After detailed routing in release-42, 21 inputs exceeded 0.45 ns, and
+the ECO left 0.448 ns as the worst. At sign-off, release-42 meets hold with
++0.083 ns at the fast corner and +0.150 ns at the slow corner, both on SRAM
+data inputs (A_DIN[13] of u_res_1 and A_DIN[20] of u_lerr).
 
 12.6 Quantizer loop
 -------------------
@@ -912,8 +914,8 @@ built.
 | release-39)                              | extraction                     |                        |
 +------------------------------------------+--------------------------------+------------------------+
 | Full design after placement, quantizer   | Slow corner, derates, placed   | -0.053 ns (WNS on clk) |
-| fences (fence1, release-40 and           |                                |                        |
-| release-41)                              |                                |                        |
+| fences (fence1 and release-40 to         |                                |                        |
+| release-42)                              |                                |                        |
 +------------------------------------------+--------------------------------+------------------------+
 | Full design routed, fences, lane trees   | Slow corner, derates,          | -0.085 ns (WNS on clk) |
 | (fence1)                                 | extracted after the ECO        |                        |
@@ -922,12 +924,15 @@ built.
 | quantizer trees (qtree)                  | routes                         |                        |
 +------------------------------------------+--------------------------------+------------------------+
 | Full design at global route after repair | Slow corner, derates, global   | +0.006 ns (WNS on clk) |
-| (release-40 and release-41)              | routes                         |                        |
+| (release-40 to release-42)               | routes                         |                        |
 +------------------------------------------+--------------------------------+------------------------+
 | Full design at sign-off (release-40)     | Slow corner, derates, sign-off | -0.069 ns (WNS on clk) |
 |                                          | extraction                     |                        |
 +------------------------------------------+--------------------------------+------------------------+
 | Full design at sign-off (release-41)     | Slow corner, derates, sign-off | +0.051 ns (WNS on clk) |
+|                                          | extraction                     |                        |
++------------------------------------------+--------------------------------+------------------------+
+| Full design at sign-off (release-42)     | Slow corner, derates, sign-off | +0.070 ns (WNS on clk) |
 |                                          | extraction                     |                        |
 +------------------------------------------+--------------------------------+------------------------+
 
@@ -956,7 +961,7 @@ first full run with fences) and qtree (fence1's placement with the own trees)
 in the table come. With the fences, setup after placement rose from -0.287 ns
 to -0.053 ns. A routed layout with the lane trees still missed by 0.085 ns
 (fence1), and with the own trees setup was met after the repair at global
-routing in release-40 and release-41. At sign-off, release-40 met setup on
+routing in release-40 to release-42. At sign-off, release-40 met setup on
 every loop path, with +0.032 ns at worst (lane 1). It missed by 0.069 ns on
 two endpoints, both in lane 3's result stage (even_sum[12] and
 odd_partial[12]), on paths that leave the quantizer's output registers on its
@@ -964,9 +969,17 @@ own tree and end on registers of the lane tree. Release-41 shares every stage
 up to the routed database with release-40. Its ECO sized up two cells in
 lane 3 (a buffer in the quantizer and a NAND gate outside it) and swapped the
 inputs of two others, which took setup on the ECO's own extraction from
--0.068 ns to +0.051 ns. At sign-off, release-41 meets setup with +0.051 ns at
+-0.068 ns to +0.051 ns. At sign-off, release-41 met setup with +0.051 ns at
 worst, on a loop path of lane 1 (left[38]), and the two result-stage endpoints
-of lane 3 now read +0.074 ns (odd_partial[12]) and +0.089 ns (even_sum[12]).
+of lane 3 read +0.074 ns (odd_partial[12]) and +0.089 ns (even_sum[12]).
+Release-42 shares every stage up to global routing with release-41 and routes
+the clock trunks ahead of the other nets (section 17), so all its signal
+routes differ. After detailed routing setup read -0.028 ns on two endpoints,
+and the ECO's first round sized up two cells, which took setup on the ECO's
+own extraction to +0.070 ns. At sign-off, release-42 meets setup with
++0.070 ns at worst, on a loop path of lane 1 (left[27] to left[3]), and the
+two result-stage endpoints of lane 3 read +0.081 ns (odd_partial[12]) and
++0.168 ns (even_sum[12]).
 
 12.7 Lane handoff and line-error path
 -------------------------------------
@@ -975,7 +988,7 @@ The handoff from one lane to the next spans three clocks, including the
 crossing of the bus channel between lanes 1 and 2, which is 199.81 um high.
 The plan put the above register of lane 1 on the north side of the bus channel
 and the transport register of lane 2 on its south side, so that the crossing
-has a full period. In release-41 the placer put the above register of lane 1
+has a full period. In release-42 the placer put the above register of lane 1
 in the south part of the bus channel (centroid at y = 560.7 um) and the
 transport register of lane 2 just south of the channel (y = 491.0 um), so the
 crossing falls inside lane 1, in the stages before its above register, and the
@@ -992,7 +1005,7 @@ each of its three segments a full period.
 The outline is 2:1 with the long side north, at 50% starting utilization. It
 is derived from the measured cell and macro area of the synthesized netlist,
 as the floorplan stage computes it on every run. The derivation is given in
-the following table with the figures of release-41. Each flip-flop is counted
+the following table with the figures of release-42. Each flip-flop is counted
 at the size of its scan twin, and one hold delay cell
 (``sg13g2_dlygate4sd3_1``) is budgeted for each SRAM data and address input
 that logic drives.
@@ -1036,7 +1049,7 @@ and 1 face each other across a pin channel, and so do lanes 2 and 3, so the
 upper macro of each pair is placed in R0 with its pins south and the lower one
 in MX with its pins north. The macros of lanes 0 and 3 sit on the north and
 south edges of the core, and the bus channel between lanes 1 and 2 takes the
-rest of the height. The macros as placed in release-41 are given in the
+rest of the height. The macros as placed in release-42 are given in the
 following table, in die coordinates.
 
 +-----------+-----------+-------------+--------+----------------------+----------------------+
@@ -1095,12 +1108,12 @@ with its pins south toward lane 0. The read-data registers of every target
 buffer lie in its pin channel along the pin edge of the macro, 13 to 17 um
 from it, just outside its halo. The placer sets the units in the middle region
 as given in the following table (centroids of their standard cells in
-release-41).
+release-42).
 
 +----------------------------+------------------------+-----------------+---------------------+
 | Unit                       | Instance               | Cells           | Centroid x, y (um)  |
 +============================+========================+=================+=====================+
-| Input distributor          | u_dist                 | 1,980           | 903, 1,014          |
+| Input distributor          | u_dist                 | 1,981           | 904, 1,014          |
 +----------------------------+------------------------+-----------------+---------------------+
 | Configuration decoder      | u_cfg                  | 379             | 844, 950            |
 +----------------------------+------------------------+-----------------+---------------------+
@@ -1110,7 +1123,7 @@ release-41).
 +----------------------------+------------------------+-----------------+---------------------+
 | Lane 0, other stages       | u_lane_0               | 2,251           | 1,216, 902          |
 +----------------------------+------------------------+-----------------+---------------------+
-| Lane 1, quantizer          | u_lane_1/u_quantizer   | 4,365           | 961, 797            |
+| Lane 1, quantizer          | u_lane_1/u_quantizer   | 4,368           | 962, 797            |
 +----------------------------+------------------------+-----------------+---------------------+
 | Lane 1, other stages       | u_lane_1               | 2,231           | 868, 723            |
 +----------------------------+------------------------+-----------------+---------------------+
@@ -1141,7 +1154,7 @@ would overlap a macro's halo or a fence placed before it is moved by the least
 step that clears it. A cell that a later stage adds joins a fence before each
 legalization when it lies under the quantizer's hierarchy, or when it is a
 buffer, inverter or delay cell whose loads all lie in the fence. The fences
-are dropped before fill. The fences of release-41 are given in the following
+are dropped before fill. The fences of release-42 are given in the following
 table, in die coordinates, with the cells and the padded area at the first
 placement.
 
@@ -1163,7 +1176,7 @@ put its quantizer there and the fence keeps it there. Lane 3 sits beside
 lane 2's macros, with its fence reaching into the bus channel, as the placer
 put its logic in release-38 without fences. Its read-data registers in the
 lower pin channel lie about 240 um south of its base stage, and the paths out
-of them met setup with +0.974 ns at the slow corner (release-41). Lane 3's
+of them met setup with +0.891 ns at the slow corner (release-42). Lane 3's
 line-error writes travel about 510 um north to the buffer. The distributor and
 the decoder sit west of the line-error buffer, between the north edge and
 lane 1's fence, the sequencer at the west side of lane 0's fence, and the
@@ -1173,7 +1186,7 @@ at the west end of the bus channel (section 12.3).
 13.3 Pins
 ---------
 
-Pins follow the interfaces, as placed in release-41 and given in the following
+Pins follow the interfaces, as placed in release-42 and given in the following
 table.
 
 +--------+-------+-----------------------------+------------------------------+----------------------------+
@@ -1215,7 +1228,7 @@ vertical Metal4 supply pins of the SRAMs (``VDD!``, ``VDDARRAY!``, ``VSS!``),
 which all join the core supply. An SRAM row is 219.77 um high and holds 523
 Metal5 tracks at 0.42 um. The strap pitch must leave at least 70% of them,
 366 tracks, free for the bus and the clock trunks that cross the SRAM strips.
-The grid as built in release-41 is given in the following table.
+The grid as built in release-42 is given in the following table.
 
 +------------+-----------------------------------------+----------+------------------------------------+
 | Layer      | Shapes                                  | Width    | Pitch                              |
@@ -1232,11 +1245,11 @@ The grid as built in release-41 is given in the following table.
 +------------+-----------------------------------------+----------+------------------------------------+
 
 The Metal5 straps leave 86.9% of the Metal5 tracks over the SRAMs free
-(release-41, power grid stage). The chip feeds each supply from TopMetal2
+(release-42, power grid stage). The chip feeds each supply from TopMetal2
 straps that cross the TopMetal1 straps in four rows, at y = 157.81, 473.44,
 789.08 and 1,104.70 um, which gives 132 feed points for each net. The static
 IR drop is computed with the supply fed at these points and reads 0.17% on
-VDD (2.01 mV) and 0.20% on VSS (2.41 mV) at sign-off (release-41), against the
+VDD (2.01 mV) and 0.20% on VSS (2.39 mV) at sign-off (release-42), against the
 limit of 2% for each rail.
 
 14 Clocking
@@ -1261,7 +1274,7 @@ of each quantizer have a tree of their own, so the launch and capture clocks
 of a loop path part at most two buffer levels above the registers, where the
 lane tree parts eight levels above them.
 
-The tree as built in release-41 is given in the following table.
+The tree as built in release-42 is given in the following table.
 
 +------------------------+------------------------------------------------------------------------+
 | Part                   | Cells                                                                  |
@@ -1300,48 +1313,47 @@ The tree as built in release-41 is given in the following table.
 |                        | arrival of each clock and 133 in front of the SRAM clock drivers       |
 +------------------------+------------------------------------------------------------------------+
 
-The figures of the tree on the routed and extracted layout of release-41 are
+The figures of the tree on the routed and extracted layout of release-42 are
 given in the following table.
 
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 | Figure                             | Slow                      | Typical                   | Fast                      |
 +====================================+===========================+===========================+===========================+
-| clk insertion delay, mean (range)  | 2.625 ns (2.296 to 3.175) | 1.591 ns (1.390 to 1.902) | 1.062 ns (0.924 to 1.251) |
+| clk insertion delay, mean (range)  | 2.618 ns (2.285 to 3.182) | 1.588 ns (1.386 to 1.908) | 1.061 ns (0.924 to 1.255) |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| clk skew between registers         | 0.880 ns                  | 0.512 ns                  | 0.326 ns                  |
+| clk skew between registers         | 0.897 ns                  | 0.521 ns                  | 0.331 ns                  |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| fab_clk insertion delay, mean      | 1.267 ns (1.101 to 1.426) | 0.780 ns (0.681 to 0.862) | 0.528 ns (0.464 to 0.581) |
+| fab_clk insertion delay, mean      | 1.265 ns (1.093 to 1.424) | 0.779 ns (0.676 to 0.861) | 0.527 ns (0.461 to 0.580) |
 | (range)                            |                           |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| Port registers from the mean       | 0.166 ns (fabric input)   | 0.099 ns                  | 0.064 ns                  |
+| Port registers from the mean       | 0.172 ns (fabric input)   | 0.103 ns                  | 0.067 ns                  |
 | arrival of their clock, worst      |                           |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| SRAM read clock ahead of its       | 0.502 ns (u_tgt_2) to     | 0.288 to 0.435 ns         | 0.164 to 0.300 ns         |
-| registers                          | 0.768 ns                  |                           |                           |
+| SRAM read clock ahead of its       | 0.465 ns (u_lerr) to      | 0.271 to 0.433 ns         | 0.165 to 0.298 ns         |
+| registers                          | 0.727 ns                  |                           |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 | Clock slew at any tree pin, worst  | 0.237 ns                  | 0.180 ns                  | 0.143 ns                  |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
-| Register clock-pin slew, worst     |                           | 102.5 ps                  |                           |
+| Register clock-pin slew, worst     |                           | 91.8 ps                   |                           |
 +------------------------------------+---------------------------+---------------------------+---------------------------+
 
 The insertion delays, skews, port skews and SRAM leads come from the project's
 clock report, run on the final database with the SPEF of each corner, the tree
 pin slews from the project's clock slew check, and the clock-pin slew is
 sign-off's own figure. The latest clk registers are the 129 of the
-distributor's first skid entry, at 3.175 ns at the slow corner, and they set
-the skew of 0.880 ns against 0.628 ns in release-39. The late clock arrivals
-at the 103 registers of one quantizer spread over 0.024 ns (lane 0) to
+distributor's first skid entry, at 3.182 ns at the slow corner, and they set
+the skew of 0.897 ns against 0.628 ns in release-39. The late clock arrivals
+at the 103 registers of one quantizer spread over 0.028 ns (lane 0) to
 0.083 ns (lane 1) at the slow corner, read from the same database and SPEF.
 
-The trunk report of release-41 found 1,414.02 um of trunk on Metal4 and
-5,156.00 um on Metal5 under the trunk rule, in 107 segments, and one fault: a
-Metal3 pin-access jog of 6.24 um on fab_trunk_root_out at the fab_clk tap
-(fab_tap_west/A). The final stage redrew the other four jogs below Metal4
-(8.10 um of Metal3 at clk_trunk_root, clk_trunk_hub, clk_trunk_upper and
-clk_sram_upper_east) as via stacks and Metal4 legs, with no DRC marker in
-their windows. It left this one after trying 179 positions of the via stack
-with no clean leg. At the router's access point the shortest leg, 6.24 um on
-Metal4, ran into another net's Metal4 wire (net5828).
+The trunk report of release-42 passed. It found 1,378.02 um of trunk on
+Metal4 and 5,168.96 um on Metal5, in 99 segments, all at the trunk rule's
+width, with 225 vias and patches. In the session that routes the trunks alone,
+the router reached five trunk buffer pins by Metal3 jogs of 0.42 to 2.40 um
+(clk_trunk_root/X, clk_trunk_hub/X, clk_trunk_bus/X, clk_trunk_upper/A and
+clk_sram_upper_east/A). The pin access step redrew all five there, removing
+5.22 um of Metal3 and adding 3.78 um of Metal4, with no DRC marker in their
+windows. The final stage's pin access step found no jog below Metal4.
 
 15 Corners and sign-off
 =======================
@@ -1396,12 +1408,12 @@ no separate flat run is made.
 The plan estimated about 30,000 instances, of which about 3,000 are scan
 flip-flops. The first synthesis of the full RTL by Yosys with the flow's
 settings (hierarchical, ABC area script) gave 25,429 cells. The synthesized,
-placed and routed sizes of release-41 are given in the following table.
+placed and routed sizes of release-42 are given in the following table.
 
 +-----------------------------+-------------------+-------------------+-------------------+
 | Item                        | After synthesis   | After placement   | Routed            |
 +=============================+===================+===================+===================+
-| Cells, SRAM macros included | 25,960            | 36,407            | 40,327            |
+| Cells, SRAM macros included | 25,960            | 36,407            | 40,340            |
 +-----------------------------+-------------------+-------------------+-------------------+
 | SRAM macros                 | 9                 | 9                 | 9                 |
 +-----------------------------+-------------------+-------------------+-------------------+
@@ -1409,13 +1421,13 @@ placed and routed sizes of release-41 are given in the following table.
 +-----------------------------+-------------------+-------------------+-------------------+
 | Clock gates                 | 20                | 20                | 20                |
 +-----------------------------+-------------------+-------------------+-------------------+
-| Buffers and inverters       | 4,222             | 9,483             | 11,179            |
+| Buffers and inverters       | 4,222             | 9,483             | 11,177            |
 +-----------------------------+-------------------+-------------------+-------------------+
-| Delay cells                 | 0                 | 0                 | 1,445             |
+| Delay cells                 | 0                 | 0                 | 1,457             |
 +-----------------------------+-------------------+-------------------+-------------------+
 | Tie cells                   | 42                | 5,228             | 5,219             |
 +-----------------------------+-------------------+-------------------+-------------------+
-| Antenna diodes              | 0                 | 0                 | 788               |
+| Antenna diodes              | 0                 | 0                 | 791               |
 +-----------------------------+-------------------+-------------------+-------------------+
 
 The floorplan stage replaces the synthesis buffers and adds one tie cell for
@@ -1459,19 +1471,28 @@ layout are given in the following table.
 |                    | and slew and capacitance again after it. The SRAM inputs are held to        |
 |                    | 0.45 ns. Antenna repair on the global routes.                               |
 +--------------------+-----------------------------------------------------------------------------+
-| Detailed route     | The fences are dropped. Fill, routing, then antenna rounds (diodes only,    |
-|                    | and the router again on what changed) until no net breaks the rule or       |
-|                    | three rounds are spent. Extraction at the three corners.                    |
+| Detailed route     | The fences are dropped. Fill, then the twelve trunk nets are routed alone   |
+|                    | in a session of their own, where no other signal net has pins, and their    |
+|                    | pin jogs below Metal4 are redrawn there (section 14). The trunks are held   |
+|                    | as fixed shapes at their real width while every other net is routed and     |
+|                    | through the antenna rounds (diodes only, and the router again on what       |
+|                    | changed) until no net breaks the rule or three rounds are spent. They are   |
+|                    | then written back as routed wires under the trunk rule. Extraction at the   |
+|                    | three corners.                                                              |
 +--------------------+-----------------------------------------------------------------------------+
-| ECO                | Up to three incremental rounds. Each round first buffers the driver of      |
-|                    | every net over the slew or capacitance limit on the extraction, then        |
-|                    | repairs slew and capacitance, sizes the cells of the last setup misses      |
-|                    | (0.05 ns margin), buffers SRAM inputs over 0.45 ns and repairs hold with    |
-|                    | no loss of setup. Unchanged cells stay in place, and only the nets of new,  |
-|                    | resized or moved cells are routed again.                                    |
+| ECO                | Up to three incremental rounds, with the trunks held as fixed shapes. Each  |
+|                    | round first buffers the driver of every net over the slew or capacitance    |
+|                    | limit on the extraction, then repairs slew and capacitance, sizes the cells |
+|                    | of the last setup misses, buffers SRAM inputs over 0.45 ns and repairs hold |
+|                    | with no loss of setup. The first round sizes the cells of every endpoint    |
+|                    | under its 0.05 ns setup margin, later rounds only of those below zero. A    |
+|                    | round that touches a trunk net stops. Unchanged cells stay in place, and    |
+|                    | only the nets of new, resized or moved cells are routed again.              |
 +--------------------+-----------------------------------------------------------------------------+
-| Final              | Trunk pin jogs below Metal4 redrawn as via stacks and Metal4 or Metal5      |
-|                    | legs (section 14), then database, netlist, SPEF at three corners and GDS    |
+| Final              | The pin access step runs again on the final trunk wires and would redraw a  |
+|                    | jog below Metal4 as a via stack and a Metal4 or Metal5 leg. It found none   |
+|                    | in release-42 (section 14). Then database, netlist, SPEF at three corners   |
+|                    | and GDS                                                                     |
 +--------------------+-----------------------------------------------------------------------------+
 
 Several of these settings are not stock values, for the reasons that follow. A
@@ -1505,5 +1526,12 @@ lane 0 and lane 1 fences. Each ECO round therefore buffers the nets that are
 over the limits on the extraction, before the resizer runs. These runs are
 recorded in the run record "Quantizer fences and clock trees". The router
 reaches a few trunk buffer pins by short jogs below Metal4, which the trunk
-rule forbids, and the final stage redraws them as recorded in the run record
-"Trunk pin access redrawn after routing".
+rule forbids, and a pin access step redraws them as recorded in the run record
+"Trunk pin access redrawn after routing". In release-41 that step ran only
+after routing, and it could not redraw one jog among the fabric bus registers,
+where the router had given the pin's access on Metal4 and Metal5 to other
+nets. The trunks are therefore routed alone before any other net and held as
+fixed shapes through detailed routing and the ECO, because the router reads a
+routed trunk wire at its layer's default width and reroutes it near the nets
+that it works on. This change is recorded in the run record "Clock trunks
+routed ahead of the other nets".
