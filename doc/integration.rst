@@ -14,7 +14,7 @@ enters on the west edge and leaves on the east edge at the height of the bus
 channel, each bit at one height on both edges. The signal pins are on Metal2
 on the north and south edges and on Metal3 on the west and east edges, with
 ``clk`` on Metal4 and ``fab_clk`` on Metal5. Their spans on each edge, as
-placed in release-41, are given in the Crake-DTH specification, section 13.3,
+placed in release-42, are given in the Crake-DTH specification, section 13.3,
 and the exact pin shapes in the block's LEF.
 
 2 Clocks
@@ -29,16 +29,16 @@ drives a trunk inside the block, and the block's clock latency is given in its
 Liberty view. In shift mode both clocks run at 25 MHz.
 
 The insertion delay from each clock pin to the registers, measured on the
-routed and extracted layout of release-41 by the project's clock report, is
+routed and extracted layout of release-42 by the project's clock report, is
 given in the following table. Each figure is the mean of the registers of
 the clock, with their range in parentheses.
 
 +-------------+------------------------------+------------------------------+------------------------------+
 | Clock       | Slow corner                  | Typical corner               | Fast corner                  |
 +=============+==============================+==============================+==============================+
-| clk         | 2.625 ns (2.296 to 3.175)    | 1.591 ns (1.390 to 1.902)    | 1.062 ns (0.924 to 1.251)    |
+| clk         | 2.618 ns (2.285 to 3.182)    | 1.588 ns (1.386 to 1.908)    | 1.061 ns (0.924 to 1.255)    |
 +-------------+------------------------------+------------------------------+------------------------------+
-| fab_clk     | 1.267 ns (1.101 to 1.426)    | 0.780 ns (0.681 to 0.862)    | 0.528 ns (0.464 to 0.581)    |
+| fab_clk     | 1.265 ns (1.093 to 1.424)    | 0.779 ns (0.676 to 0.861)    | 0.527 ns (0.461 to 0.580)    |
 +-------------+------------------------------+------------------------------+------------------------------+
 
 3 Resets and sequencing
@@ -130,19 +130,19 @@ TopMetal2 straps that cross every one of these pins in at least four rows,
 spread evenly over the block's height. The sign-off drop figure is computed
 with the supply fed at the crossings of four rows at y = 157.81, 473.44,
 789.08 and 1,104.70 um, 132 points for each net, and reads 0.17% on VDD
-and 0.20% on VSS (release-41).
+and 0.20% on VSS (release-42).
 
 10 Hand-off views
 =================
 
 The command ``make views`` builds the hand-off views from the final routed
-database into ``build/flow/final/views``. The views of release-41 come from a
+database into ``build/flow/final/views``. The views of release-42 come from a
 layout that the sign-off command passes (all 28 of its checks that apply), with
-setup met by +0.051 ns at the slow corner (Crake-DTH specification, section
-12.6). One of the project's own checks fails: the trunk report on one Metal3 jog of 6.24 um at the fab_clk tap
-(Crake-DTH specification, section 14), and the clock slew check, the TopMetal2
+setup met by +0.070 ns at the slow corner (Crake-DTH specification, section
+12.6). Every one of the project's own checks passes on it: the clock slew
+check, the trunk report (Crake-DTH specification, section 14), the TopMetal2
 check, the kit's antenna deck, the four-state simulation and the scan shift
-simulation pass. Each view is written in an OpenROAD session of its own, and
+simulation. Each view is written in an OpenROAD session of its own, and
 each timing model in a session that holds one corner and reads that corner's
 own parasitics. The views are given in the following table, with the target of
 ``make`` that rebuilds each one alone.
