@@ -78,5 +78,9 @@ register ``u_line_error/above_out[7]``, which take 0.334 ns at the slow corner::
 The input hold slack at the fast corner is +0.048 ns (``u_res_1``, ``A_DIN[13]``) to +0.130 ns.
 At the slow corner with its derates the same inputs read +0.096 ns (``u_lerr``) to +0.498 ns, and
 the ``shift`` constraints give the same hold slacks at both corners. These are the project's own
-readings on the final stage's SPEF. Sign-off's hold and electrical checks on its own extraction
-are the judge of them.
+readings on the final stage's SPEF. Sign-off's hold check, on its own extraction of the same
+layout, passed and reads more on the same pins: +0.083 ns at the fast corner at ``A_DIN[13]`` of
+``u_res_1``, its worst hold path of the block, and +0.150 ns at the slow corner at ``A_DIN[20]``
+of ``u_lerr``, where the script reads +0.096 ns. The cause of the difference was not looked into.
+Sign-off's electrical check also passed, with 0.448 ns as the worst slew at an SRAM input at the
+slow corner (``lane_3.u_res_3``, ``A_DIN[8]``).
