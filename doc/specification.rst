@@ -972,9 +972,10 @@ inputs of two others, which took setup on the ECO's own extraction from
 -0.068 ns to +0.051 ns. At sign-off, release-41 met setup with +0.051 ns at
 worst, on a loop path of lane 1 (left[38]), and the two result-stage endpoints
 of lane 3 read +0.074 ns (odd_partial[12]) and +0.089 ns (even_sum[12]).
-Release-42 shares every stage up to global routing with release-41 and routes
-the clock trunks ahead of the other nets (section 17), so all its signal
-routes differ. After detailed routing setup read -0.028 ns on two endpoints,
+Release-42 shares every stage up to scan stitching with release-41. Its tree
+stage mirrored one instance more, its global route gives the same figures,
+and it routes the clock trunks ahead of the other nets (section 17), so all
+its signal routes differ. After detailed routing setup read -0.028 ns on two endpoints,
 and the ECO's first round sized up two cells, which took setup on the ECO's
 own extraction to +0.070 ns. At sign-off, release-42 meets setup with
 +0.070 ns at worst, on a loop path of lane 1 (left[27] to left[3]), and the

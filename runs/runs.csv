@@ -76,3 +76,4 @@ ci-42,J,clean CI run of commit bb22058 from a fresh clone with an empty HOME (.c
 trunk-t1,J,from release-41's 5_1_grt: trunks routed alone in a session of their own and held as fixed shapes through detailed route and the ECO; trunk report PASS on the routed and final databases (flow figures after the ECO),eco,0.004,0.000,,,0.156,0.040,,0,570144,,25951,40315,trunk_preroute.rst
 trunk-t2,J,trunk-t1's routed database; ECO sizes under its 0.05 ns setup margin in every round that runs: +0.035 ns after round 1 and +0.022 ns after round 2 (flow figures),eco,0.022,0.000,,,0.156,0.040,,0,570155,,25951,40315,trunk_preroute.rst
 trunk-t3,J,trunk-t1's routed database; ECO sizes under the margin in the first round only (committed flow): +0.035 ns (flow figures),eco,0.035,0.000,,,0.156,0.040,,0,,,25951,,trunk_preroute.rst
+release-42,J,make signoff in a clean clone of 6b470bd with an empty HOME at 8 threads (trunks routed alone first and held through detailed route and the ECO; first-round ECO sizing under the 0.05 ns margin): SIGNOFF PASS (28 passed) and every own check passes (trunk report PASS),signoff,0.070,0.000,,,0.150,0.083,,0,570309,,25951,40331,signoff_07_release_42.rst

@@ -17,20 +17,25 @@ integration notes in `doc/integration.rst`.
 
 ## Status
 
-The block passes sign-off. Release 1.1 is commit `5a24eed`, built by
-release-41: `make signoff` in a fresh clone with an empty home folder at 8
-threads, in which the sign-off command ended with `SIGNOFF PASS` (all 28
-checks that apply passed), among them setup and hold in both modes at every
-corner, DRC, LVS, routing, antennas, parasitics, equivalence, the benches on
-the RTL and both netlists, coverage, mutants, clocks, slew, capacitance and
-fanout, power and IR drop. `signoff run --release` in the same clone passed as
-well. Of the own checks, clock slew at every tree pin, TopMetal2, the kit's
-antenna deck, the four-state run and scan shift through all nine chains pass,
-and the trunk report fails on one 6.24 um Metal3 jog at the fab_clk tap (open
-items). Release-40 and release-41 are recorded in
-`runs/signoff_06_release_41.rst`. Release 1.0 (commit `f7971cd`, release-39)
-missed setup by 0.545 ns. Commits after `5a24eed` change only documents,
-records, the README and `signoff/pending`.
+The block passes sign-off, and every own check passes. Release 1.2 is commit
+`6b470bd`, built by release-42: `make signoff` in a fresh clone with an empty
+home folder at 8 threads, in which the sign-off command ended with
+`SIGNOFF PASS` (all 28 checks that apply passed), among them setup and hold in
+both modes at every corner, DRC, LVS, routing, antennas, parasitics,
+equivalence, the benches on the RTL and both netlists, coverage, mutants,
+clocks, slew, capacitance and fanout, power and IR drop. Clock slew at every
+tree pin, the trunk report, TopMetal2, the kit's antenna deck, the four-state
+run and scan shift through all nine chains passed, and `make signoff` exited
+with 0 (`runs/signoff_07_release_42.rst`). `signoff run --release` in the
+same clone passed as well (29 passed).
+Release 1.1 (commit `5a24eed`, release-41) passed sign-off but failed the
+trunk report on one jog, and release 1.0 (commit `f7971cd`, release-39)
+missed setup by 0.545 ns. Commits after `6b470bd` change only documents,
+records, the README and `signoff/pending` (removed, since nothing is open).
+
+The trunk report's last fault was closed by routing the clock trunks alone,
+ahead of every other net, and holding them as fixed shapes while the rest is
+routed and through the ECO (`runs/trunk_preroute.rst`).
 
 Setup was closed in the layout, with the RTL unchanged. Each lane's quantizer
 is placed in an exclusive fence about 295 um square, its registers have a
@@ -47,50 +52,51 @@ The outline, 2525.28 x 1262.52 um, is stated in the specification (section
 
 Targets against measured results are listed in the following table. Every
 figure names its run; runs are recorded in `runs/runs.csv` and the records
-beside it, and the sign-off figures of release-41 in `runs/signoff.csv`.
+beside it, and the sign-off figures of release-42 in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, 512 x 64 subframe | 7.99 pixels per clock or more | 8.00 | release-41 (bench `test=workload`) |
-| 1024 x 600 subframe drained | 81,944 clocks or fewer | 76,825 | release-41 (bench `test=frame`) |
-| RTL coverage (lines, branches) | 90% | 100%, 100% | release-41 |
-| Mutants caught (all, control) | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; the two survivors proven equivalent in functional mode | release-41; proofs in `runs/mutant_proofs.rst` |
-| Size | about 30,000 instances (ceiling 60,000 cells) | 25,951 cells after synthesis, 40,318 routed (sign-off's count) | release-41 |
-| Outline | 2:1, long side north, 50% starting utilization; die at most 3,188,220 um2 | 2525.28 x 1262.52 um (3,188,217 um2), 50.07% at the start | release-41 |
-| Placed setup WNS, `clk` / `fab_clk` (slow, derated) | -0.42 / -0.38 ns or better at placement | -0.053 / +1.373 ns | release-41 (ci-41 read the same) |
-| Setup, func, slow, sign-off | no negative slack | +0.051 ns (quantizer loop, lane 1) | release-41 |
-| Hold, both modes, every corner | no negative slack | +0.093 ns worst (shift, fast) | release-41 |
-| Register clock-pin slew at typical | 150 ps | 102.5 ps | release-41 |
-| Clock slew at every tree pin, every corner and mode | 0.5 ns | 0.237 ns worst (slow) | release-41 (own script) |
-| Port registers from the mean clock arrival | 3% of the period or 500 ps | 0.219 ns worst | release-41 |
-| Clock trunks on Metal4 and Metal5 under the double rule | every segment | 6.57 mm under the rule, **6.24 um** on Metal3 at one pin | release-41 (own trunk report) |
-| Static IR drop, supply fed at the chip's TopMetal2 crossings | 2% per rail | 0.20% | release-41 |
-| Power at the workload | none given | 116.6 mW | release-41 |
-| DRC, LVS, routing | clean | 0 markers, LVS passed, no open or short | release-41 |
-| Antenna, sign-off | the kit's rule | 0 nets | release-41 |
-| Antenna, the kit's deck on the GDS (stands in for the SRAM inputs, whose LEF has no antenna area) | no marker | no marker (511 s) | release-41 (own script) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no miss; SRAM inputs 0.447 ns worst against 0.595 ns | release-41 |
-| TopMetal2 left to the chip | no shape | none | release-41 (own script) |
-| Scan shift through every chain | no wrong or unknown bit | 9 chains, 708 cycles, 0 wrong | release-41 (own script) |
-| No unknown control output after reset | four-state run | none | release-41 (own script) |
+| Sustained throughput, 512 x 64 subframe | 7.99 pixels per clock or more | 8.00 | release-42 (bench `test=workload`) |
+| 1024 x 600 subframe drained | 81,944 clocks or fewer | 76,825 | release-42 (bench `test=frame`) |
+| RTL coverage (lines, branches) | 90% | 100%, 100% | release-42 |
+| Mutants caught (all, control) | 26 of 30 and 14 of 20 | 30 of 30 and 18 of 20; the two survivors proven equivalent in functional mode | release-42; proofs in `runs/mutant_proofs.rst` |
+| Size | about 30,000 instances (ceiling 60,000 cells) | 25,951 cells after synthesis, 40,331 routed (sign-off's count) | release-42 |
+| Outline | 2:1, long side north, 50% starting utilization; die at most 3,188,220 um2 | 2525.28 x 1262.52 um (3,188,217 um2), 50.07% at the start | release-42 |
+| Placed setup WNS, `clk` / `fab_clk` (slow, derated) | -0.42 / -0.38 ns or better at placement | -0.053 / +1.373 ns | release-42 (ci-41 read the same) |
+| Setup, func, slow, sign-off | no negative slack | +0.070 ns (quantizer loop, lane 1) | release-42 |
+| Hold, both modes, every corner | no negative slack | +0.083 ns worst (fast, SRAM data input) | release-42 |
+| Register clock-pin slew at typical | 150 ps | 91.8 ps | release-42 |
+| Clock slew at every tree pin, every corner and mode | 0.5 ns | 0.237 ns worst (slow) | release-42 (own script) |
+| Port registers from the mean clock arrival | 3% of the period or 500 ps | 0.221 ns worst | release-42 |
+| Clock trunks on Metal4 and Metal5 under the double rule | every segment | 6.55 mm under the rule (Metal4 1,378.02 um, Metal5 5,168.96 um), nothing below Metal4 | release-42 (own trunk report) |
+| Static IR drop, supply fed at the chip's TopMetal2 crossings | 2% per rail | 0.20% | release-42 |
+| Power at the workload | none given | 116.6 mW | release-42 |
+| DRC, LVS, routing | clean | 0 markers, LVS passed, no open or short | release-42 |
+| Antenna, sign-off | the kit's rule | 0 nets | release-42 |
+| Antenna, the kit's deck on the GDS (stands in for the SRAM inputs, whose LEF has no antenna area) | no marker | no marker (450 s) | release-42 (own script) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no miss; SRAM inputs 0.448 ns worst against 0.595 ns | release-42 |
+| TopMetal2 left to the chip | no shape | none | release-42 (own script) |
+| Scan shift through every chain | no wrong or unknown bit | 9 chains, 708 cycles, 0 wrong | release-42 (own script) |
+| No unknown control output after reset | four-state run | none | release-42 (own script) |
 
 ## Open items
 
-Every miss of the own checks stands in `signoff/pending` with its figure and
-cause. In short:
+Nothing fails, so `signoff/pending` is gone. What remains are weaknesses:
 
-- The trunk report fails on one Metal3 jog of 6.24 um at the input of the
-  fab_clk tap (`fab_tap_west/A`). The final stage redraws trunk pin jogs below
-  Metal4 as via stacks and Metal4 or Metal5 legs (four of five in release-41),
-  but another net's Metal4 wire runs beside this pin, so no leg keeps the trunk
-  rule's spacing (`runs/trunk_access.rst`, `runs/signoff_06_release_41.rst`).
-  Rerouting the blocking net was not tried.
-- Setup is met by 0.051 ns. The quantizer fences lie close to the routing
-  limit: at a fence fill of 0.60 and 0.75 the global route overflowed inside a
-  fence, and the flow then stops at global route (`runs/quantizer_fences.rst`).
-- The ECO reroutes only the nets of the cells that it changes, plus every
-  trunk net and both clock pin nets: on release-38 its router broke three
-  trunk nets that it had not been given (`runs/signoff_04_release_38.rst`).
+- Setup is met by 0.070 ns at sign-off. The quantizer fences lie close to the
+  routing limit: at a fence fill of 0.60 and 0.75 the global route overflowed
+  inside a fence, and the flow then stops at global route
+  (`runs/quantizer_fences.rst`). Small differences move it: the trunk trial
+  started from release-41's global route, release-42's tree stage mirrored one
+  instance more with the same global-route figures, and after detailed routing
+  they read +0.004 and -0.028 ns (`runs/trunk_preroute.rst`).
+- The ECO sizes only in its first round, and below zero in later ones. In one
+  trial a second round of sizing lost 0.013 ns once routed; it also buffered
+  and repaired slew, so the loss is not shown to come from the sizing alone.
+- The route stage's stops on a failed trunk session, a missing item file, a
+  trunk count that differs and a DRC marker on the trunks routed alone were
+  not run on a bad input; the connectivity check of held trunks was
+  (`runs/flow_checks.rst`, check 18).
 - Sign-off's mutant draw leaves two control mutants alive
   (`crake_collector.sv` line 246, `crake_lane.sv` line 129). Both are proven
   equivalent in functional mode by SBY (`tests/formal/run_proofs.sh`); the
@@ -123,7 +129,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make bench` | The testbench runs on the RTL, judged by `signoff` |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each from the database of the stage before |
 | `make check-floorplan`, `make early` | Floorplan and scan settings check, early sign-off on the placed database |
-| `make stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Scan chains, clock trees (with one tree for each quantizer), global route with setup, slew and hold repair, detailed route with antenna rounds, the ECO rounds on the extracted layout, and the final database with the trunk pin jogs redrawn, DEF, netlist, SPEF per corner and GDS in `build/flow/final` |
+| `make stitch`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | Scan chains, clock trees (with one tree for each quantizer), global route with setup, slew and hold repair, detailed route with the clock trunks routed first and held and with antenna rounds, the ECO rounds on the extracted layout, and the final database with a last trunk pin access step, DEF, netlist, SPEF per corner and GDS in `build/flow/final` |
 | `make views` | The hand-off views in `build/flow/final/views`, one OpenROAD session each: GDS, abstract LEF, gate netlist with the scan chain list, CDL and Verilog netlists with every cell for LVS, SPEF per corner, SDC per mode, and a max and a min Liberty model for each mode and corner (`make view-NAME` rebuilds one; integration notes, section 10) |
 | `make signoff` | Rebuilds every stage that changed, the views, runs every check of `signoff` (writing `runs/signoff.csv`), then the project's own checks (`make own-checks`: clock slew at every tree pin per corner and mode, trunk report, TopMetal2 rule, the kit's antenna deck on the GDS, four-state run, scan shift through every chain) |
 | `tests/formal/run_proofs.sh` | The equivalence proofs of the two mutants that sign-off's draw leaves alive (`runs/mutant_proofs.rst`) |
@@ -143,6 +149,6 @@ their inputs' contents are unchanged.
 | `tests/formal/` | Equivalence proofs of the surviving mutants |
 | `flow/` | Constraints by mode, grade set-up and the flow stages |
 | `scripts/` | The project's own checks, the layer RC fit and the generator of the power feed points |
-| `signoff/` | Sign-off configuration, locked limits and the one list of open items (`signoff/pending`) |
+| `signoff/` | Sign-off configuration and locked limits; the list of open items (`signoff/pending`) stands here whenever a check is open |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table, run records, sign-off figures and layout pictures |
