@@ -60,7 +60,8 @@ result-stage endpoints of lane 3 read +0.081 ns (``odd_partial[12]``) and +0.168
 (``even_sum[12]``), and the fabric bus +0.994 ns. The worst hold is +0.083 ns at the fast corner,
 on an SRAM data input (``u_res_1``, ``A_DIN[13]``), in both modes.
 
-The first start of ``signoff run --release`` in the same clone failed before any check, because its output folder held files of an earlier, aborted start of this run::
+The first start of ``signoff run --release`` in the same clone failed before any check, because
+its output folder held files of an earlier, aborted start of this run::
 
     SIGNOFF ERROR: build/signoff_release holds files that signoff did not write; give another --out
 
