@@ -204,8 +204,20 @@ No.   Bad input                                   Stopped by                    
 18    trunk-t1's trunk items with one Via4 of     ``hold_trunks``, fab_trunk_root_out      1
       fab_trunk_root_out removed, held on         falls into 2 parts
       trunk-t1's routed database
+19    a trunk session that exits with 1           ``route.tcl``, the trunk session failed  1
+20    a trunk session that exits with 0 and       ``route.tcl``, no trunk items written    1
+      writes nothing
+21    a trunk session that writes the items of    ``route.tcl``, 11 trunk nets routed      1
+      11 of the 12 trunk nets                     alone, 12 in the database
 ====  ==========================================  =======================================  ====
 
-The tool's line::
+Checks 19 to 21 ran the detailed route step on trunk-t1's global-route database, each in a
+build folder of its own at 2 threads, with a stand-in ``openroad`` script first on ``PATH`` for
+the trunk session. The stand-ins and folders lay outside the repository. The stop on a DRC
+marker of the trunks routed alone was not run on a bad input. The tools' lines::
 
     18 Error: bad_hold.tcl, 4 trunk: fab_trunk_root_out falls into 2 parts (0 without a pin)
+    19 Error: route.tcl, 226 route: the trunk session failed (log .../5_2_trunk_route.log):
+       child process exited abnormally
+    20 Error: route.tcl, 230 route: the trunk session wrote no .../5_2_trunk_items.tcl (log .../5_2_trunk_route.log)
+    21 Error: route.tcl, 235 route: 11 trunk nets routed alone, 12 in the database

@@ -140,5 +140,6 @@ database. The session stopped with exit code 1::
     Error: bad_hold.tcl, 4 trunk: fab_trunk_root_out falls into 2 parts (0 without a pin)
 
 The route stage also stops if the trunk session fails, writes no items, or hands back another
-number of trunk nets than the database holds, and the trunk session stops on any DRC marker of
-the trunks routed alone. These three stops were not run on a bad input.
+number of trunk nets than the database holds. Each of these stops was seen on a bad input
+(checks 19 to 21 of the run record "Flow checks on bad inputs"). The trunk session's own stop on
+any DRC marker of the trunks routed alone was not run on a bad input.

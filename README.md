@@ -93,10 +93,10 @@ Nothing fails, so `signoff/pending` is gone. What remains are weaknesses:
 - The ECO sizes only in its first round, and below zero in later ones. In one
   trial a second round of sizing lost 0.013 ns once routed; it also buffered
   and repaired slew, so the loss is not shown to come from the sizing alone.
-- The route stage's stops on a failed trunk session, a missing item file, a
-  trunk count that differs and a DRC marker on the trunks routed alone were
-  not run on a bad input; the connectivity check of held trunks was
-  (`runs/flow_checks.rst`, check 18).
+- The trunk session's stop on a DRC marker of the trunks routed alone was not
+  run on a bad input. The route stage's other trunk stops and the
+  connectivity check of held trunks were (`runs/flow_checks.rst`, checks 18
+  to 21).
 - Sign-off's mutant draw leaves two control mutants alive
   (`crake_collector.sv` line 246, `crake_lane.sv` line 129). Both are proven
   equivalent in functional mode by SBY (`tests/formal/run_proofs.sh`); the
