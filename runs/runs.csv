@@ -77,3 +77,4 @@ trunk-t1,J,from release-41's 5_1_grt: trunks routed alone in a session of their 
 trunk-t2,J,trunk-t1's routed database; ECO sizes under its 0.05 ns setup margin in every round that runs: +0.035 ns after round 1 and +0.022 ns after round 2 (flow figures),eco,0.022,0.000,,,0.156,0.040,,0,570155,,25951,40315,trunk_preroute.rst
 trunk-t3,J,trunk-t1's routed database; ECO sizes under the margin in the first round only (committed flow): +0.035 ns (flow figures),eco,0.035,0.000,,,0.156,0.040,,0,,,25951,,trunk_preroute.rst
 release-42,J,make signoff in a clean clone of 6b470bd with an empty HOME at 8 threads (trunks routed alone first and held through detailed route and the ECO; first-round ECO sizing under the 0.05 ns margin): SIGNOFF PASS (28 passed) and every own check passes (trunk report PASS),signoff,0.070,0.000,,,0.150,0.083,,0,570309,,25951,40331,signoff_07_release_42.rst
+ci-43,J,clean CI run of commit c9a0f0f from a fresh clone with an empty HOME (.ci/run 650 s at 4 threads): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target,place,-0.053,-0.201,1.373,0.000,-0.673,-0.275,,0 (global route 20.4%),507762,0.5190,25960,36398,flow_checks.rst
