@@ -90,6 +90,9 @@ Nothing fails, so `signoff/pending` is gone. What remains are weaknesses:
   started from release-41's global route, release-42's tree stage mirrored one
   instance more with the same global-route figures, and after detailed routing
   they read +0.004 and -0.028 ns (`runs/trunk_preroute.rst`).
+- The placed setup of at least +0.6 ns that the closure plan set as the gate
+  before the clock tree was never reached: placed WNS on `clk` is -0.053 ns.
+  Setup was closed in the layout instead.
 - The ECO sizes only in its first round, and below zero in later ones. In one
   trial a second round of sizing lost 0.013 ns once routed; it also buffered
   and repaired slew, so the loss is not shown to come from the sizing alone.
@@ -110,6 +113,8 @@ Nothing fails, so `signoff/pending` is gone. What remains are weaknesses:
   clock-to-output delays are up to 36 ps short at slow, and their input hold
   slack up to 6 ps high at fast (`runs/views_model_check.rst`). They were
   compared with the block on release-39's layout only.
+- `flow/trunk_access.tcl` holds two duplicated 9-line bounding-box loops,
+  left as they are since the file is part of the release commit.
 - 5,228 of the cells are tie cells on the reset pins of flip-flops without a
   reset, since the kit has no scan flip-flop without a reset pin.
 
