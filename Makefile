@@ -233,5 +233,34 @@ ci:
 	scripts/four_state_sim.sh rtl
 	$(MAKE) --no-print-directory flow
 
+# =============================================================================
+# ECO 1: bit-plane polarity on release 1.3's routed database
+# =============================================================================
+# The frozen sources stay as they are. The patch goes onto a copy, whose
+# cases are then written again from the patched model.
+.PHONY: eco1-sources eco1-patch
+
+ECO1        := build/eco1
+ECO1_SRC    := $(ECO1)/src
+ECO1_PATCH  := eco/eco1.patch
+ECO1_COPIED := rtl tb model tests design.json
+
+eco1-sources:
+	rm -rf $(ECO1_SRC) $(ECO1)/base
+	mkdir -p $(ECO1_SRC) $(ECO1)/base
+	cp -r $(ECO1_COPIED) $(ECO1)/base/
+	cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	patch -d $(ECO1_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $(ECO1_PATCH)
+	python3 $(ECO1_SRC)/tests/cases/generate_cases.py
+	python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1)/design.json
+
+# The patch again from an edited copy, for the one who changes it
+eco1-patch:
+	@test -d $(ECO1)/base || { echo "eco1-patch: run make eco1-sources first"; exit 1; }
+	{ sed -n '/^diff /q;p' $(ECO1_PATCH); \
+	  cd $(ECO1) && diff -ruN -x __pycache__ -x '*.hex' base src | grep -v '^Only in' \
+	  | sed -E 's/^((---|[+][+][+]) [^\t]+)\t.*/\1/' || true; } > $(ECO1_PATCH).new
+	mv $(ECO1_PATCH).new $(ECO1_PATCH)
+
 clean-flow:
 	rm -rf $(WORK)

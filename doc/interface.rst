@@ -169,6 +169,12 @@ lane is the first column.
 A bit-plane beat covers 16 columns of four rows. Because C is a multiple of
 16, a bit-plane beat of a full subframe does not span two bands.
 
+The table gives the beat at a bit-plane polarity of 0 (section 4). At a
+polarity of 1 every bit of ``bp_out_data`` is the complement of that value,
+the padding bits of a truncated subframe included (section 5.3). The polarity
+does not change ``bp_out_first``, ``bp_out_valid``, the order or number of
+beats, the residue stream or any decision of the engine.
+
 4 Configuration settings
 ========================
 
@@ -192,15 +198,26 @@ in the following table, with the clamping that is applied to illegal values.
 | [56]                 | First subframe of  | 0 or 1. With 1 the incoming  | None needed                            |
 |                      | a field            | residues are read as 0       |                                        |
 +----------------------+--------------------+------------------------------+----------------------------------------+
-| Other bits           | Reserved           | 0                            | Ignored                                |
+| [57]                 | Bit-plane polarity | 0 or 1. With 1 every bit of  | None needed                            |
+|                      |                    | bp_out_data is complemented  |                                        |
++----------------------+--------------------+------------------------------+----------------------------------------+
+| [15:11], [31:24],    | Reserved           | 0                            | Ignored                                |
+| [47:42], [55:50],    |                    |                              |                                        |
+| [127:58]             |                    |                              |                                        |
 +----------------------+--------------------+------------------------------+----------------------------------------+
 
 The settings are the only software-visible registers of the block. They are
 written by configuration beats alone and cannot be read back. Reset clears
-them, and pixel beats are discarded until the first configuration beat.
-Settings that arrive in IDLE apply from the next pixel beat. Settings that
-arrive within a subframe are held pending and apply from the first pixel beat
-after the subframe has drained (section 5.3).
+them, so the polarity is 0 after reset, and pixel beats are discarded until
+the first configuration beat. Settings that arrive in IDLE apply from the next
+pixel beat. Settings that arrive within a subframe are held pending and apply
+from the first pixel beat after the subframe has drained (section 5.3). The
+polarity follows the same rule, so every bit-plane beat carries the polarity
+of the subframe that it belongs to (section 8.3).
+
+The polarity setting is added by ECO 1, which makes release 1.4. Release 1.3
+treats bit [57] as reserved and ignores it, so its bit-plane stream always has
+polarity 0.
 
 5 Stream order and framing
 ==========================
@@ -240,12 +257,13 @@ word of a subframe, are accepted and discarded.
 A configuration beat that arrives after W words of a subframe, with W below
 B x C/2, ends that subframe. The engine sends exactly W residue beats and
 ceil(W/8) bit-plane beats. In the last bit-plane beat the bits of the missing
-words are 0. ``pix_in_ready`` falls just after the edge that follows the
-configuration beat, if it is not 0 already, and rises again just after the
-edge that follows the transfer of the last of these beats. The new settings
-then apply, and the next pixel beat, including one accepted at the edge that
-followed the configuration beat, is word 0 of the new subframe. Its first
-beats carry the first flags again.
+words are 0 at polarity 0 and 1 at polarity 1, since the polarity of the old
+subframe applies to the whole beat. ``pix_in_ready`` falls just after the edge
+that follows the configuration beat, if it is not 0 already, and rises again
+just after the edge that follows the transfer of the last of these beats. The
+new settings then apply, and the next pixel beat, including one accepted at
+the edge that followed the configuration beat, is word 0 of the new subframe.
+Its first beats carry the first flags again.
 
 Beats are taken into the subframe in the order of their transfers. Pixel beats
 that were transferred before the configuration beat and still wait inside the
@@ -422,10 +440,11 @@ streams resume at one beat per clock.
 8.3 Configuration beat between and within subframes
 ---------------------------------------------------
 
-The settings register is written only by configuration beats and is read by
-every lane, so a configuration beat can meet a subframe in the cases given in
-the following table. The settings never change while a lane holds a pair of
-the subframe.
+The settings are written only by configuration beats and are read by every
+lane and, for the polarity, at the bit-plane port. A configuration beat can
+meet a subframe in the cases given in the following table. The settings never
+change while a lane holds a pair of the subframe or while a beat of the
+subframe waits in the output collector.
 
 +------------------------------------------+-----------------------------------------------------------------+
 | Configuration beat                       | Outcome                                                         |
@@ -448,6 +467,71 @@ the subframe.
 | Transferred at E1 or E2 of a reset of    | Lost with the other beats in flight (section 7.1). The settings |
 | the dither domain                        | are cleared and pixel beats are discarded until the next        |
 |                                          | configuration beat.                                             |
++------------------------------------------+-----------------------------------------------------------------+
+
+A change of polarity takes effect at a subframe boundary. A configuration beat
+accepted in IDLE loads its polarity at once, while no bit-plane beat is
+waiting, and the polarity applies to every bit-plane beat of the subframe that
+starts with the next pixel beat. A configuration beat accepted within a
+subframe, or at the edge after its last pixel beat, is held until the drain is
+complete, and the drain waits until both output skid buffers are empty. The
+order of events for a configuration beat that changes the polarity within a
+subframe is given in the following table.
+
++-------+-------------------------------------------------------------------------------------------+
+| Step  | Event                                                                                     |
++=======+===========================================================================================+
+| 1     | The configuration beat is accepted after W words and held pending. pix_in_ready falls.    |
+|       | The old polarity stays active.                                                            |
++-------+-------------------------------------------------------------------------------------------+
+| 2     | The lanes drain the W words. The collector sends their residue beats and ceil(W/8)        |
+|       | bit-plane beats, the flushed last beat of a partial group included, at the old polarity.  |
++-------+-------------------------------------------------------------------------------------------+
+| 3     | While bp_out_ready is 0, the beats waiting in the bit-plane skid buffer, the one on the   |
+|       | port included, keep the old polarity, and the drain does not complete.                    |
++-------+-------------------------------------------------------------------------------------------+
+| 4     | The last residue and bit-plane beats of the old subframe are transferred. The drain is    |
+|       | complete, the pending settings become active with the new polarity, and pix_in_ready      |
+|       | rises.                                                                                    |
++-------+-------------------------------------------------------------------------------------------+
+| 5     | The next pixel beat is word 0 of the new subframe. Every bit-plane beat of that subframe, |
+|       | from the one with bp_out_first = 1 on, carries the new polarity.                          |
++-------+-------------------------------------------------------------------------------------------+
+
+What a change of polarity meets on each resource is given in the following
+table.
+
++------------------------------------------+-----------------------------------------------------------------+
+| Resource                                 | Outcome                                                         |
++==========================================+=================================================================+
+| Bit-plane skid buffer                    | Holds the decisions as computed, and the polarity is applied    |
+|                                          | after its head entry. The polarity cannot change while a beat   |
+|                                          | waits there, so each waiting beat is sent at the polarity of    |
+|                                          | its own subframe, also while the receiver stalls.               |
++------------------------------------------+-----------------------------------------------------------------+
+| Gather register                          | Holds up to seven words of the current group, as computed. It   |
+|                                          | is empty whenever the polarity changes. The flushed last beat   |
+|                                          | of a truncated subframe takes the old polarity, so its missing  |
+|                                          | words read as 1 at polarity 1.                                  |
++------------------------------------------+-----------------------------------------------------------------+
+| Residue stream                           | Not affected. res_out_data, res_out_first and res_out_valid,    |
+|                                          | and every residue that returns in the next subframe, are the    |
+|                                          | same at both polarities.                                        |
++------------------------------------------+-----------------------------------------------------------------+
+| Port registers                           | The polarity is applied between the head register of the        |
+|                                          | bit-plane skid buffer and the pin, and no port register changes |
+|                                          | with it. bp_out_first and bp_out_valid do not depend on the     |
+|                                          | polarity, and a beat on the port is held unchanged until its    |
+|                                          | transfer (section 2). A polarity loaded in IDLE can change      |
+|                                          | bp_out_data while bp_out_valid is 0, when the port carries no   |
+|                                          | beat.                                                           |
++------------------------------------------+-----------------------------------------------------------------+
+| Reset of the dither domain               | The active and pending polarity are cleared to 0 with the other |
+|                                          | settings. A beat transferred at E1 or E2 keeps the polarity of  |
+|                                          | the interrupted subframe. After the release the polarity is 0   |
+|                                          | until a configuration beat sets bit [57], and pixel beats are   |
+|                                          | discarded until that beat, so the first bit-plane beat after    |
+|                                          | reset has the polarity of its own configuration beat.           |
 +------------------------------------------+-----------------------------------------------------------------+
 
 8.4 Reset in mid-transfer

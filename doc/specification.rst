@@ -11,7 +11,8 @@ ferroelectric LCoS controller in an automotive head-up display. The block
 of 1024 x 600 pixels. It is one flat level on IHP SG13G2 with nine two-port
 SRAMs, clocked by ``clk`` at 118 MHz. The 256-bit frame-memory write bus of
 the neighbouring blocks passes through it from west to east on the 133 MHz
-fabric clock ``fab_clk``.
+fabric clock ``fab_clk``. This specification describes release 1.4, which is
+release 1.3 with ECO 1, the bit-plane polarity setting (section 18).
 
 1.1 Rate
 --------
@@ -86,6 +87,7 @@ The units are listed in data-flow order in the following table.
 +------------------------+----------------------------+--------------------------------------------------------------+
 | Output collector       | u_coll                     | Reads the four residue buffers at one address and forms the  |
 |                        |                            | residue and bit-plane streams, each with its own skid buffer |
+|                        |                            | and applies the bit-plane polarity at the port               |
 +------------------------+----------------------------+--------------------------------------------------------------+
 | Fabric pipeline        | u_fab                      | Carries the 289-bit write bus from west to east through two  |
 |                        |                            | register stages on fab_clk, with no logic                    |
@@ -447,6 +449,21 @@ register and takes its credit at the read of the eighth word of a group, or at
 the flush of a partial group. A stall of one stream therefore stops the other
 only once the skid buffer of the stalled stream is full.
 
+The gather register and the bit-plane skid buffer hold the decisions as
+computed. The bit-plane polarity (section 7) is applied after the head
+register of the bit-plane skid buffer, where ``bp_out_data`` is the head
+payload XOR the active polarity repeated 64 times. ``bp_out_first`` and
+``bp_out_valid`` bypass the gates, and no register of the gather path or the
+skid buffer changes. This is correct because the active settings load only at
+``load_active``, in IDLE, or at ``apply_pending``, once the drain is complete,
+and the drain completes only with the collector idle: no word written and
+unread, no read in flight, the gather register empty and both skid buffers
+empty. Every beat of a subframe is therefore sent at the polarity of that
+subframe, including beats that wait in the skid buffer while the receiver
+stalls and a configuration beat for the next subframe is held pending, and
+the flushed last beat of a truncated subframe. An assertion in the RTL checks
+that the active settings load only while the collector is idle.
+
 5.4 Source and sink rates
 -------------------------
 
@@ -510,9 +527,9 @@ its line errors in the line-error buffer as derived in section 4.3.
 A configuration beat in RUN ends the subframe after the W words accepted so
 far. The lanes quantize these words and drain. Exactly W residue beats and
 ceil(W/8) bit-plane beats are sent, and the bits of missing words in the last
-bit-plane beat are 0. A full subframe needs no padding, because C is a
-multiple of 16, so C/2 is a multiple of 8 and a bit-plane beat does not span
-two bands.
+bit-plane beat are 0 before the polarity gates, so they read as 1 at polarity
+1. A full subframe needs no padding, because C is a multiple of 16, so C/2 is
+a multiple of 8 and a bit-plane beat does not span two bands.
 
 6.4 First flags
 ---------------
@@ -543,12 +560,13 @@ subframes that gives 8 x 4,096 / 4,122 = 7.95 pixels per clock.
 ===============
 
 A configuration beat (``pix_in_cfg`` = 1) carries the settings of the next
-subframe: columns C, bands B, threshold T, temporal share and the
-first-subframe flag. Its fields, legal values and clamping are given in the
-Crake-DTH interface specification, section 4. The decoder clamps the fields as
-the beat is accepted. Columns below 64 become 64 and columns above 1024 become
-1024, and the result is rounded down to a multiple of 16 (1000 becomes 992).
-Zero bands become one band, and the unused share code 3 becomes 1/2.
+subframe: columns C, bands B, threshold T, temporal share, the first-subframe
+flag and the bit-plane polarity. Its fields, legal values and clamping are
+given in the Crake-DTH interface specification, section 4. The decoder clamps
+the fields as the beat is accepted. Columns below 64 become 64 and columns
+above 1024 become 1024, and the result is rounded down to a multiple of 16
+(1000 becomes 992). Zero bands become one band, and the unused share code 3
+becomes 1/2.
 
 In IDLE the clamped settings load at once and apply from the next pixel beat.
 In RUN the beat ends the subframe and is held as the pending configuration,
@@ -556,6 +574,29 @@ which loads when the drain is complete. Only one configuration is pending at a
 time, because beats are not dispatched in DRAIN, and a beat accepted at the
 first edge of DRAIN waits in the skid buffer (section 6.1). The settings are
 the only software-visible registers of the block.
+
+The settings registers of the configuration decoder are given in the
+following table. They are on ``clk`` with no clock gate and are cleared by
+the logic reset of the dither domain (section 8.1). The two polarity registers
+are kept outside the packed settings type ``crake_config_t``, so every
+settings register of release 1.3 keeps its name and bit index.
+
++-------------------+-------+---------------------------------------------+--------------------------------+
+| Register          | Bits  | Loaded                                      | Use                            |
++===================+=======+=============================================+================================+
+| Active settings   | 30    | Decoded beat at load_active (IDLE), pending | Settings of the running        |
+|                   |       | settings at apply_pending                   | subframe                       |
++-------------------+-------+---------------------------------------------+--------------------------------+
+| Pending settings  | 30    | Decoded beat at load_pending (RUN)          | Copied to the active settings  |
++-------------------+-------+---------------------------------------------+--------------------------------+
+| Pending valid     | 1     | Set at load_pending, cleared at             | Selects apply_pending at the   |
+|                   |       | apply_pending                               | end of the drain               |
++-------------------+-------+---------------------------------------------+--------------------------------+
+| Active polarity   | 1     | Bit [57] of the beat at load_active,        | Polarity gates of bp_out_data  |
+|                   |       | pending polarity at apply_pending           | (section 5.3)                  |
++-------------------+-------+---------------------------------------------+--------------------------------+
+| Pending polarity  | 1     | Bit [57] of the beat at load_pending        | Copied to the active polarity  |
++-------------------+-------+---------------------------------------------+--------------------------------+
 
 8 Resets
 ========
@@ -711,11 +752,12 @@ table.
 | Fabric stage 2 data and byte enables                       | fab_clk   | Valid of stage 1   |
 +------------------------------------------------------------+-----------+--------------------+
 
-The SRAM clock pins, the reset synchronizers, the share copy in each lane and
-the control registers (ready, valid, first flags, states and counters) take
-the ungated clock. After the
-clock tree is built, a clock gate drives one clock buffer or at most four
-clock pins, to keep the slew at the register clock pins within its limit.
+The SRAM clock pins, the reset synchronizers, the share copy in each lane, the
+settings registers with the two polarity registers (section 7) and the control
+registers (ready, valid, first flags, states and counters) take the ungated
+clock. After the clock tree is built, a clock gate drives one clock buffer or
+at most four clock pins, to keep the slew at the register clock pins within
+its limit.
 
 11 Interfaces and pins
 ======================
@@ -751,9 +793,10 @@ The signals are specified in the Crake-DTH interface specification, section 1.
 
 The block has 851 pins: 133 on the north edge, 138 on the south edge, 291 on
 the west edge and 289 on the east edge. Every port has a register next to it.
-Outputs come straight from a register. The readies ``res_out_ready`` and
-``bp_out_ready`` may pass one gate level into the skid control before their
-register.
+Outputs come straight from a register, except that each bit of
+``bp_out_data`` passes one polarity gate after its register (section 5.3).
+The readies ``res_out_ready`` and ``bp_out_ready`` may pass one gate level
+into the skid control before their register.
 
 12 Timing budgets
 =================
@@ -806,6 +849,12 @@ given in the following table. The minimum external delay is 0 ns on all ports.
 +--------------------------------+-----------+-----------+---------------------------------+---------------+--------+
 | Every port in shift mode       | Both      | 8.0 ns    | 40 - 8 - 1.2 = 30.8 ns          | sg13g2_buf_4  | 10 fF  |
 +--------------------------------+-----------+-----------+---------------------------------+---------------+--------+
+
+The polarity gate on each bit of ``bp_out_data`` (section 5.3) lies between
+the head register of the bit-plane skid buffer and the output buffer. Before
+ECO 1, the ``bp_out_data`` paths met their budget against the 3.8 ns output
+delay with +3.09 ns of slack at the slow corner (release-47), and one XOR gate
+costs about 0.2 to 0.3 ns of it.
 
 12.3 Fabric bus
 ---------------
@@ -1649,3 +1698,43 @@ fixed shapes through detailed routing and the ECO, because the router reads a
 routed trunk wire at its layer's default width and reroutes it near the nets
 that it works on. This change is recorded in the run record "Clock trunks
 routed ahead of the other nets".
+
+18 ECO 1
+========
+
+ECO 1 adds the bit-plane polarity setting to release 1.3 (release-47) and
+makes release 1.4. Configuration bit [57], reserved in release 1.3, sets the
+polarity of the bit-plane stream (sections 5.3 and 7). It serves a second
+panel source that drives its pixels active-low, and the DC-balance subframes
+of the ferroelectric panel, which show the complement of each bit-plane. Both
+take the inverted stream from the engine, without a second pass over the frame
+memory. ECO 1 is a change of function on the finished layout and is separate
+from the ECO stage of the flow (section 17).
+
+Release 1.3 stays frozen, so its RTL, testbench, model, test cases and scripts
+are left as they are, and make still rebuilds its routed database. The RTL and
+test changes of ECO 1 are a patch in ``eco/``, which make applies with
+``patch -p1`` to a copy of the sources in ``build/eco1/src``. The test cases
+of the copy are then written again from the patched model, because the
+configuration case of release 1.3 sets every reserved bit, bit [57] among
+them, on one beat, so its expected bit-plane beats change. The new case keeps
+a beat with the other reserved bits set. The netlist changes are a scripted
+stage on release 1.3's routed database (``make eco1``). It adds the two
+polarity registers with their load logic and the 64 polarity gates. Every cell
+of release 1.3 keeps its place, and the ports, pins, outline and clock tree
+stay as they are, apart from the two new clock sinks.
+
+The polarity registers must hang on an ungated ``clk`` leaf with room under
+the fanout limit of 8 (section 15). On a gated leaf, such as the
+distributor's, which is enabled by ``pix_in_ready``, a configuration beat
+taken while ready is low would be lost, and so would the clearing by the logic
+reset while the port reset holds ready low. The active polarity drives 64
+gates, so its net is buffered to the same limit.
+
+ECO 1 has a sign-off configuration of its own, with the same limits as
+release 1.3 and a frozen table that names release 1.3's final database and
+what the ECO keeps from it. Release 1.3's goals stay in force, among them the
+power goal of 110.7 mW, which release-47 misses at 114.21 mW. The ECO's own
+targets hold its cost against release-47 (114.21 mW and 531,004 um2) to at
+most 0.59 mW of power at the workload and 2,700 um2 of cell area, with no cell
+of release 1.3 moved.
