@@ -16,6 +16,11 @@ SDC     ?= flow/crake_dth_func.sdc
 export CRAKE_WORK := $(WORK)
 export CRAKE_SDC  := $(SDC)
 
+# The design file, own-check folder and sign-off folder of the build in WORK
+DESIGN_JSON ?= design.json
+CHECKS      ?= build/checks
+SIGNOFF_OUT ?= build/signoff_full
+
 RESULTS := $(WORK)/results/ihp-sg13g2/crake_dth/base
 REPORTS := $(WORK)/reports/ihp-sg13g2/crake_dth/base
 LOGS    := $(WORK)/logs/ihp-sg13g2/crake_dth/base
@@ -189,6 +194,10 @@ view-%: final
 
 # The project's own checks on the final layout, each failing on its own
 own-checks: views
+	@$(MAKE) --no-print-directory -o views own-checks-only
+
+# The same checks on whatever WORK holds, for the ECO's own build folder too
+own-checks-only:
 	@rc=0; \
 	for corner in slow typ fast; do for mode in func shift; do \
 	    spef=$(FINAL)/crake_dth_$$corner.spef; [ $$corner = typ ] && spef=$(FINAL)/crake_dth.spef; \
@@ -200,38 +209,29 @@ own-checks: views
 	    TRUNK_REPORT=$(REPORTS)/trunk_report.txt $(OPENROAD) scripts/trunk_report.tcl || rc=1; \
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL)/crake_dth.gds || rc=1; \
 	ANTENNA_DIR=$(WORK)/antenna scripts/kit_antenna.sh $(FINAL)/crake_dth.gds || rc=1; \
-	scripts/four_state_sim.sh rtl || rc=1; \
-	scripts/scan_shift_sim.sh $(FINAL)/crake_dth.v $(FINAL)/crake_dth_scan_chains.txt || rc=1; \
+	FOUR_STATE_DESIGN=$(DESIGN_JSON) FOUR_STATE_DIR=$(CHECKS)/four_state scripts/four_state_sim.sh rtl || rc=1; \
+	SCAN_SHIFT_DIR=$(CHECKS)/scan_shift scripts/scan_shift_sim.sh $(FINAL)/crake_dth.v $(FINAL)/crake_dth_scan_chains.txt || rc=1; \
 	MODEL_CHECK_THREADS=$(NUM_CORES) scripts/model_check.sh $(WORK) || rc=1; \
 	exit $$rc
 
-# Every check of the sign-off command on the final layout, then the own checks
-signoff: views
+# Every check of the sign-off command on the final layout, then the own checks,
+# for release 1.3 and then for ECO 1 on its layout
+signoff: views eco1
 	@rc=0; \
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record --out build/signoff_full || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
 	$(MAKE) --no-print-directory breakdown || rc=1; \
+	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --out build/signoff_eco1 || rc=1; \
+	$(MAKE) --no-print-directory $(ECO1_VARIABLES) own-checks-only || rc=1; \
+	$(MAKE) --no-print-directory $(ECO1_VARIABLES) SIGNOFF_OUT=build/signoff_eco1 breakdown || rc=1; \
 	exit $$rc
 
 # Power at the workload, cells and area by kind and unit, from the sign-off
 # run's instance power table
 breakdown:
-	BREAKDOWN_DB=$(FINAL)/crake_dth.odb BREAKDOWN_POWER=build/signoff_full/power/instances.tsv \
+	BREAKDOWN_DB=$(FINAL)/crake_dth.odb BREAKDOWN_POWER=$(SIGNOFF_OUT)/power/instances.tsv \
 	    BREAKDOWN_OUT=$(REPORTS)/power_breakdown.txt $(OPENROAD) scripts/power_breakdown.tcl
 	@cat $(REPORTS)/power_breakdown.txt
-
-# =============================================================================
-# Continuous integration
-# =============================================================================
-.PHONY: bench ci
-
-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench -j $(NUM_CORES) --out build/signoff_bench
-
-ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff_rtl
-	scripts/four_state_sim.sh rtl
-	$(MAKE) --no-print-directory flow
 
 # =============================================================================
 # ECO 1: bit-plane polarity on release 1.3's routed database
@@ -254,6 +254,35 @@ eco1-sources:
 	python3 $(ECO1_SRC)/tests/cases/generate_cases.py
 	python3 scripts/eco_design.py $(ECO1_SRC)/design.json $(ECO1_SRC) > $(ECO1)/design.json
 
+# ECO 1's stages run in its own build folder: the patched copy synthesized
+# with the base's settings, the changed cones, the ECO on release 1.3's
+# final database, then the final stage and the views as for the base.
+ECO1_WORK      := $(ECO1)/flow
+ECO1_SIGNOFF   := signoff/crake_dth_eco1.toml
+ECO1_VARIABLES := WORK=$(ECO1_WORK) DESIGN_JSON=$(ECO1)/design.json CHECKS=$(ECO1)/checks
+ECO1_RTL        = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO1)/design.json'))['files']))")
+BASE_RESULTS   := build/flow/results/ihp-sg13g2/crake_dth/base
+BASE_FINAL     := build/flow/final
+SLOW_LIBERTY   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco1 eco1-stages
+
+eco1: final eco1-sources
+	@$(MAKE) --no-print-directory $(ECO1_VARIABLES) eco1-stages
+
+eco1-stages:
+	$(call stage,1_synth,$(RESULTS)/1_2_yosys.v,$(DESIGN_JSON) $(ECO1_RTL) flow/config.mk,\
+	    $(ORFS) VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO1_RTL))" do-yosys-canonicalize do-yosys)
+	$(call stage,eco1_cone,$(RESULTS)/eco1_cone.tcl,scripts/eco_cone.py $(BASE_RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v,\
+	    python3 scripts/eco_cone.py --base $(BASE_RESULTS)/1_2_yosys.v --patched $(RESULTS)/1_2_yosys.v \
+	        --liberty $(SLOW_LIBERTY) --tcl $(RESULTS)/eco1_cone.tcl --report $(REPORTS)/eco1_cone.txt)
+	$(call stage,5_3_eco,$(RESULTS)/5_3_eco.odb,flow/eco1.sh flow/eco1.tcl flow/eco1_check.tcl flow/trunk_wires.tcl $(FLOW_TCL) $(RESULTS)/eco1_cone.tcl \
+	    $(BASE_FINAL)/crake_dth.odb $(BASE_FINAL)/crake_dth_slow.spef $(BASE_FINAL)/crake_dth_fast.spef $(BASE_FINAL)/crake_dth_scan_chains.txt,\
+	    env CRAKE_ECO_START=$(BASE_FINAL) flow/eco1.sh $(OPENROAD))
+	@cat $(REPORTS)/eco1_record.txt
+	@$(MAKE) --no-print-directory -o eco final
+	@$(MAKE) --no-print-directory -o final views
+
 # The patch again from an edited copy, for the one who changes it
 eco1-patch:
 	@test -d $(ECO1)/base || { echo "eco1-patch: run make eco1-sources first"; exit 1; }
@@ -261,6 +290,29 @@ eco1-patch:
 	  cd $(ECO1) && diff -ruN -x __pycache__ -x '*.hex' base src | grep -v '^Only in' \
 	  | sed -E 's/^((---|[+][+][+]) [^\t]+)\t.*/\1/' || true; } > $(ECO1_PATCH).new
 	mv $(ECO1_PATCH).new $(ECO1_PATCH)
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+.PHONY: bench ci
+
+bench:
+	signoff run $(SIGNOFF) --only lock,design,bench -j $(NUM_CORES) --out build/signoff_bench
+
+# ECO 1's sources are checked while the flow runs, which uses few threads.
+ci: eco1-sources
+	@rc=0; \
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff_rtl || rc=1; \
+	scripts/four_state_sim.sh rtl || rc=1; \
+	FOUR_STATE_DESIGN=$(ECO1)/design.json FOUR_STATE_DIR=$(ECO1)/checks/four_state scripts/four_state_sim.sh rtl || rc=1; \
+	mkdir -p build; \
+	( signoff run $(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	      --out build/signoff_eco1_rtl > build/ci_eco1_rtl.log 2>&1; echo $$? > build/ci_eco1_rtl.rc ) & \
+	$(MAKE) --no-print-directory flow || rc=1; \
+	wait; \
+	cat build/ci_eco1_rtl.log; \
+	[ "$$(cat build/ci_eco1_rtl.rc 2>/dev/null)" = 0 ] || { echo "ci: ECO 1 sign-off of the sources failed"; rc=1; }; \
+	exit $$rc
 
 clean-flow:
 	rm -rf $(WORK)

@@ -318,3 +318,140 @@ starts, and from a start of zeros at 343 ns in lane 0.
 
 L6 stays open. The first form would close it with a new netlist, and the
 second with an exception to the tool-switch rule.
+
+5 Review of ECO 1
+=================
+
+ECO 1 makes configuration bit [57] the bit-plane polarity setting (interface
+specification, section 4). Before the change was made, its plan was read
+against the requirements, and five faults were fixed in the plan itself. They
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 42 40
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The frozen configuration case sets every reserved bit on one beat,
+       bit 57 among them, so with the change that subframe's bit-planes come
+       out inverted and the patched bench fails on it.
+     - Serious
+     - The copy's cases are written again from the patched model. The
+       configuration case keeps a beat with the remaining reserved bits set,
+       at polarity 0 and at polarity 1.
+     - test=config on the patched copy (make eco1-sources, then sign-off's
+       bench check of crake_dth_eco1)
+   * - E2
+     - The bench already has twelve runs, the limit of the sign-off command.
+       A run of its own for the polarity fails the design check.
+     - Serious
+     - The polarity cases go into the existing runs, chiefly test=config and
+       test=resets, and also test=frame, test=stall_output, test=random and
+       test=soak.
+     - Sign-off's design check (bench/runs: 12 runs)
+   * - E3
+     - The settings registers are clocked by clk without a clock gate. A new
+       register on a gated tree, or a clock gate with another enable, breaks
+       the function and the equivalence check.
+     - Serious
+     - The ECO stage joins each new register to an ungated leaf of clk with a
+       load to spare under the fanout limit of 8.
+     - ECO record (leaf, load count and arrival), sign-off's equiv and clocks
+       checks
+   * - E4
+     - The plan asked the hand-off views for arcs that cannot exist: the
+       polarity and bit 57 are registered, so no input reaches bp_out_data
+       without a register.
+     - Minor
+     - The views are written again from the ECO database, and only the
+       clock-to-output arcs of bp_out_data change.
+     - Model check on the ECO views
+   * - E5
+     - The plan let the ECO configuration drop release 1.3's goals.
+     - Serious
+     - The ECO configuration carries the power goal (110.7 mW) and the area
+       goal (541,800 um2) as the base does, with the missed power goal
+       pending, and bounds the ECO's own cost.
+     - Goals of crake_dth_eco1
+
+One engineer who had no part in the change then reviewed it from the
+requirements, the specification and the change alone, and worked the cases
+of the following table. Nothing was simulated for the review; its figures are
+estimates from the specification and the kit's Liberty files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 42 40
+
+   * - Case
+     - Case worked
+     - Verdict
+     - Fix or reason
+     - Covered by
+   * - P1
+     - A configuration beat in IDLE, RUN and DRAIN, with the bit-plane skid
+       empty, holding the head only, holding the head and one to three tail
+       entries, and with the sink stalled
+     - No fault
+     - The settings load only when the collector is idle, which needs both
+       skids empty and nothing in flight, so every queued beat leaves under
+       its own subframe's polarity. A pop at the edge of a load cannot occur.
+     - test=config (three changes with four beats waiting in the skid),
+       test=stall_output, and the RTL assertion that a load finds the
+       collector idle
+   * - P2
+     - Truncated subframe, flushed last beat at polarity 1
+     - No fault
+     - Its missing words read as ones.
+     - test=config (subframes truncated at 1, 45, 100, 129, 211 and 213
+       words)
+   * - P3
+     - rst_n in mid-subframe at polarity 1 with beats in the skid, and the
+       first access after it
+     - No fault
+     - The port reset clears the skid before the logic reset clears the
+       polarity, so no beat leaves under a cleared polarity.
+     - test=resets (two cases, configuration beat taken at F3)
+   * - F1
+     - Full scan. Nothing put the two new registers into a scan chain, and
+       the scan shift run would still pass.
+     - Serious
+     - The ECO stage uses the scan twin of each new register and inserts it
+       into the chain of its clock whose member lies nearest. The chain file
+       and the scan shift run follow.
+     - ECO record, scan shift run on the ECO netlist
+   * - F2
+     - The polarity register launches paths to all 64 bp_out_data ports, so
+       the port budget and the port skew rule apply to it, and its leaf was
+       chosen for fanout room only.
+     - Medium
+     - The leaf is chosen within 0.25 ns of the mean arrival of the
+       bit-plane head registers, and the polarity-to-port path is timed in
+       the ECO record.
+     - ECO record, sign-off's clocks check (port skew) and slack check
+   * - F3
+     - beat[57] also drives an SRAM data input, whose slew the flow holds to
+       0.45 ns. New loads on that net can push it over.
+     - Medium
+     - A base net that feeds an SRAM input reaches the new loads through a
+       buffer beside its driver.
+     - ECO record (tap buffer, SRAM input slew), sign-off's electrical check
+   * - F4
+     - The specification put one XOR at 0.2 to 0.3 ns. An sg13g2_xor2_1
+       driving the port buffer takes about 0.36 to 0.40 ns at slow.
+     - Minor
+     - The measured figure of the ECO run replaces the estimate.
+     - ECO record (bp_out_data setup before and after)
+
+The review also found weaknesses that pass but are not tested. The reset of
+the two polarity registers cannot be seen on any transferred beat, because a
+configuration beat always loads the polarity before a bit-plane beat exists,
+so a mutant that drops either reset would survive. The assertion that a load
+finds the collector idle is checked in simulation only. The patched bench
+reads its cases from a path under the build folder relative to the project's
+root. The frame run covers polarity 1 only at full size.

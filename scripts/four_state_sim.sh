@@ -34,8 +34,9 @@ libraries=(-l $cells/sg13g2_stdcell.v -l $cells/sg13g2_udp.v)
 
 case $view in
     rtl)
-        sources=$(cd "$root" && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-            || fail "cannot read the file list of design.json"
+        design_file=${FOUR_STATE_DESIGN:-design.json}
+        sources=$(cd "$root" && python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file") \
+            || fail "cannot read the file list of $design_file"
         mapfile -t design < <(printf '%s\n' "$sources" | sed "s|^|$root/|")
         ;;
     netlist)

@@ -5,7 +5,8 @@
 # Usage: scripts/model_check.sh [BUILD_FOLDER [OUTPUT_FOLDER]]
 #        (defaults build/flow and BUILD_FOLDER/reports/model_check;
 #        MODEL_CHECK_THREADS, MODEL_CHECK_TOLERANCE in ns, and
-#        MODEL_CHECK_FUNC_PORTS, MODEL_CHECK_SHIFT_PORTS for other ports)
+#        MODEL_CHECK_FUNC_PORTS, MODEL_CHECK_SHIFT_PORTS and
+#        MODEL_CHECK_FUNC_SETUP_PORTS for other ports)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,24 +22,39 @@ for tool in openroad sta; do
     command -v $tool > /dev/null || { echo "model_check: FAIL $tool not found"; exit 1; }
 done
 
-# Ports of each interface in functional mode, scan ports in shift mode
+# Ports of each interface in functional mode, scan, test and reset ports in
+# shift mode. PORT:CLOCK times an input against one clock, with the clocks
+# asynchronous and its setup exceptions lifted.
 func_ports=${MODEL_CHECK_FUNC_PORTS:-'pix_in_data[0] pix_in_data[127] pix_in_cfg pix_in_valid pix_in_ready
             res_out_ready res_out_valid res_out_data[0] bp_out_ready bp_out_valid bp_out_data[63]
             fab_in_data[0] fab_in_valid fab_out_data[255] fab_out_valid'}
-shift_ports=${MODEL_CHECK_SHIFT_PORTS:-'scan_in[0] scan_in[8] scan_out[0] scan_out[8]'}
+shift_ports=${MODEL_CHECK_SHIFT_PORTS:-'scan_in[0] scan_in[8] scan_out[0] scan_out[8] rst_n fab_rst_n
+             scan_en:clk scan_en:fab_clk test_mode:clk test_mode:fab_clk'}
+
+# Functional mode bounds the resets by max_delay without clock latency and
+# has no hold on them. The models hold a clocked setup instead, which no
+# chip can time against that bound, so the arc is compared as a clocked
+# setup alone.
+func_setup_ports=${MODEL_CHECK_FUNC_SETUP_PORTS:-'rst_n:clk fab_rst_n:fab_clk'}
+shift_setup_ports=
 
 # Setup at slow and typical, hold at typical and fast
 checks="slow:max typ:max typ:min fast:min"
 rc=0
 cd "$root"
 for mode in func shift; do
-    ports=${mode}_ports
     for check in $checks; do
         corner=${check%:*}
         side=${check#*:}
         run=${mode}_${corner}_$side
+        ports=${mode}_ports
+        ports=${!ports}
+        if [ "$side" = max ]; then
+            setup_ports=${mode}_setup_ports
+            ports="$ports ${!setup_ports}"
+        fi
         export CRAKE_WORK=$work MODEL_CHECK_MODE=$mode MODEL_CHECK_CORNER=$corner \
-               MODEL_CHECK_SIDE=$side MODEL_CHECK_PORTS="${!ports}" MODEL_CHECK_TOLERANCE=$tolerance \
+               MODEL_CHECK_SIDE=$side MODEL_CHECK_PORTS="$ports" MODEL_CHECK_TOLERANCE=$tolerance \
                MODEL_CHECK_BLOCK=$output/block_$run.txt
         if ! MODEL_CHECK_OUTPUT=$output/block_$run.txt \
              openroad -no_init -exit -threads "$threads" scripts/model_check_block.tcl \

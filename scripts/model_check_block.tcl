@@ -60,6 +60,13 @@ foreach command {set_input_delay set_output_delay} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+
+# Shift mode holds scan_en and test_mode at 1. The models are written with
+# both free, for the entry to and the exit from shift, and the block is
+# timed the same way.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
 sta::worst_slack_cmd max
 
 # =============================================================================
@@ -71,42 +78,99 @@ set channel [open $output w]
 foreach budget $budgets {
     puts $channel "budget [join $budget]"
 }
+proc clock_arrival {clock label arrival_side} {
+    set vertex [lindex [[sta::find_pin $label] vertices] 0]
+    set arrivals {}
+    set paths [$vertex path_iterator rise $arrival_side]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ " [$path tag]]} {
+            lappend arrivals [sta::time_sta_ui [$path arrival]]
+        }
+    }
+    $paths finish
+    if {![llength $arrivals]} {
+        error "model_check: no $clock arrival at $label"
+    }
+    return [tcl::mathfunc::$arrival_side {*}$arrivals]
+}
+
 foreach pair [lsort -unique [lmap budget $budgets {list [lindex $budget 2] [lindex $budget 5]}]] {
     lassign $pair clock label
     if {$label eq "-"} continue
-    set vertex [lindex [[sta::find_pin $label] vertices] 0]
     foreach arrival_side {min max} {
-        set arrivals {}
-        set paths [$vertex path_iterator rise $arrival_side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ " [$path tag]]} {
-                lappend arrivals [sta::time_sta_ui [$path arrival]]
-            }
-        }
-        $paths finish
-        if {![llength $arrivals]} {
-            error "model_check: no $clock arrival at $label"
-        }
-        puts $channel [format "reference %s %s %.5f" $label $arrival_side [tcl::mathfunc::$arrival_side {*}$arrivals]]
+        puts $channel [format "reference %s %s %.5f" $label $arrival_side [clock_arrival $clock $label $arrival_side]]
     }
 }
 
-foreach name $ports {
+proc worst_slack {entry} {
+    global side
+    lassign [split $entry :] name clock
     set port [get_ports $name]
-    set direction [get_property $port direction]
-    set option [expr {$direction eq "input" ? "-from" : "-to"}]
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     set worst ""
     foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {$clock ne "" && ([$end target_clk_edge] eq "NULL" || [get_name [[$end target_clk_edge] clock]] ne $clock)} continue
         set slack [sta::time_sta_ui [$end slack]]
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
         }
     }
     if {$worst eq ""} {
-        error "model_check: no $side path through $name in the block"
+        error "model_check: no $side path through $entry in the block"
     }
-    puts $channel [format "slack %s %s %.5f" $name $direction $worst]
+    return $worst
+}
+
+set plain   [lsearch -all -inline -not $ports *:*]
+set clocked [lsearch -all -inline $ports *:*]
+foreach name $plain {
+    puts $channel [format "slack %s %s %.5f" $name [get_property [get_ports $name] direction] [worst_slack $name]]
+}
+
+# =============================================================================
+# Inputs against one clock
+# =============================================================================
+# An input given as PORT:CLOCK is timed against that clock alone, as the
+# models time it: the clocks are asynchronous, and an exception from the
+# port on setup (the resets' max_delay in functional mode) is lifted, so the
+# check is the clocked setup that the model holds. A port that the SDC gives
+# no budget (scan_en and test_mode, held in shift mode) takes the 8 ns test
+# budget against the clock's mean arrival.
+if {[llength $clocked]} {
+    set groups {}
+    foreach clock [all_clocks] {
+        lappend groups -group $clock
+    }
+    set_clock_groups -asynchronous {*}$groups
+}
+foreach entry $clocked {
+    lassign [split $entry :] name clock
+    set port [get_ports $name]
+    if {[get_property $port direction] ne "input"} {
+        error "model_check: $entry is not an input"
+    }
+    if {$side eq "max"} {
+        unset_path_exceptions -setup -from $port
+    }
+    set budgeted 0
+    foreach budget $budgets {
+        if {[lindex $budget 1] eq $name && [lindex $budget 2] eq $clock} {
+            set budgeted 1
+        }
+    }
+    if {!$budgeted} {
+        set_input_delay {*}[at_mean_arrival $clock] -add_delay -max 8.0 $port
+        set_input_delay {*}[at_mean_arrival $clock] -add_delay -min 0.0 $port
+        foreach budget [lrange $budgets end-1 end] {
+            puts $channel "budget [join $budget]"
+        }
+        set label [lindex $budgets end 5]
+        foreach arrival_side {min max} {
+            puts $channel [format "reference %s %s %.5f" $label $arrival_side [clock_arrival $clock $label $arrival_side]]
+        }
+    }
+    puts $channel [format "slack %s input %.5f" $entry [worst_slack $entry]]
 }
 close $channel
 
