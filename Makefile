@@ -221,7 +221,7 @@ signoff: views eco1
 	signoff run $(SIGNOFF) -j $(NUM_CORES) --record --out build/signoff_full || rc=1; \
 	$(MAKE) --no-print-directory own-checks || rc=1; \
 	$(MAKE) --no-print-directory breakdown || rc=1; \
-	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --out build/signoff_eco1 || rc=1; \
+	signoff run $(ECO1_SIGNOFF) -j $(NUM_CORES) --record --out build/signoff_eco1 || rc=1; \
 	$(MAKE) --no-print-directory $(ECO1_VARIABLES) own-checks-only || rc=1; \
 	$(MAKE) --no-print-directory $(ECO1_VARIABLES) SIGNOFF_OUT=build/signoff_eco1 breakdown || rc=1; \
 	exit $$rc

@@ -1724,6 +1724,22 @@ polarity registers with their load logic and the 64 polarity gates. Every cell
 of release 1.3 keeps its place, and the ports, pins, outline and clock tree
 stay as they are, apart from the two new clock sinks.
 
+The stage compares the patched netlist with release 1.3's by simulated
+signatures of every register input and output port, with registers, ports
+and macros matched by name. It copies the cones of the changed and new
+endpoints onto the routed database, reusing nets of release 1.3 that keep
+their name and function, and leaving out synthesis buffers. New registers
+take their scan twins and join the nearest scan chain of their clock. Each
+new register moves among the registers of the ungated leaf that it joins,
+gates are placed by their loads, the new loads of a net of release 1.3 hang
+on a tap buffer beside its driver, a new net that reaches far gets an
+sg13g2_buf_8 beside its driver, and nets over the fanout limit are buffered
+in groups of eight. Only the nets of new cells and those that lose a pin are
+routed again. Hold at the new data and scan inputs is read on the extraction
+in a session of its own, and a delay cell goes in front of a pin under
+0.05 ns, for at most two rounds. The final stage and the views then run on
+the ECO database as for the base.
+
 The polarity registers must hang on an ungated ``clk`` leaf with room under
 the fanout limit of 8 (section 15). On a gated leaf, such as the
 distributor's, which is enabled by ``pix_in_ready``, a configuration beat
