@@ -97,3 +97,10 @@ release-46,J,make signoff in a fresh clone of 3e947d8 (release-45's flow) with a
 release-47,J,make signoff in a fresh clone of 95a93f4 (latency chains of delay cells) with an empty HOME at 8 threads beside the locked limits: SIGNOFF OPEN (28 passed with the lock check; power goal open at 114.21 mW); area 531004 um2 (goal met); every own check passed and make signoff exited with 0,signoff,0.010,0.000,,,,0.082,,0,531004,,25951,35746,power_area_recovery.rst
 ci-47,J,clean CI run of commit d7f7832 from a fresh clone with an empty HOME (.ci/run 533 s at 8 threads): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target,place,-0.115,-1.761,1.809,0.000,-0.657,-0.268,0.484,,,,25960,32111,power_area_recovery.rst
 ci-48,J,clean CI run of commit 8d0b05c from a fresh clone with an empty HOME (.ci/run 549 s at 8 threads): signoff lock design bench coverage mutants and the early run passed; check_floorplan held every target,place,-0.115,-1.761,1.809,0.000,-0.657,-0.268,0.484,,,,25960,32111,power_area_recovery.rst
+eco1-7,J+ECO1,ECO 1 stage on release 1.3's final database (rebuilt from 79ef536 with release-47's DEF): polarity register placed beside its loads on the south edge; routed and extracted; the polarity register missed setup by 1.19 ns through the drain condition,eco1,-1.188,,,,,,,0,,,26235,,eco1_polarity.rst
+eco1-8,J+ECO1,as eco1-7 with registers placed by their inputs: 97 electrical misses (XOR outputs at 1.06 ns of slew; the polarity net at 1.02 ns) and macros left PLACED by the legalization,eco1,0.008,,,,0.179,0.026,,0,,,26235,,eco1_polarity.rst
+eco1-10,J+ECO1,as eco1-8 with gates placed by their loads; a sg13g2_buf_8 on far-reaching new nets; registers moved among their clock leaf's registers: load_active at 1.18 ns of slew and 11 loads (9 electrical misses); final stage refused unfixed macros,eco1,0.010,,,,0.179,0.026,,0,,,26235,,eco1_polarity.rst
+eco1-11,J+ECO1,as eco1-10 with tap buffers on the base nets that the cone reads and each start cell's placement status restored: 100 cells added; 0 removed or moved; 175 nets rerouted; no hold round; 0 electrical misses; bp_out_data setup +2.124 ns,eco1,0.010,,,,0.179,0.026,,0,532517,,26235,35846,eco1_polarity.rst
+signoff-eco1-trial,J+ECO1,signoff run of crake_dth_eco1 on eco1-11 (6 threads): 29 passed; goals open on power (114.26 mW); record failed with no row for crake_dth_eco1 in runs/signoff.csv,signoff,0.010,,,,,0.081,,0,532517,,26235,35846,eco1_polarity.rst
+signoff-eco1-record,J+ECO1,as signoff-eco1-trial with --record: SIGNOFF OPEN on the power goal alone; ECO cost 0.048 mW and 1513 um2; 100 cells added; 207 nets rerouted; every own check passed on the same layout,signoff,0.010,,,,,0.081,,0,532517,,26235,35846,eco1_polarity.rst
+ci-49,J+ECO1,clean CI run of commit fedb882 from a fresh clone with an empty HOME (.ci/run 960 s at 8 threads beside release-48): signoff lock design bench coverage mutants on release 1.3 and on ECO 1's patched copy (mutants 30 of 30 and 18 of 20 with release 1.3's two survivors) and the four-state runs passed; the early run and check_floorplan passed,place,,,,,,,,,,,25960,,eco1_polarity.rst
