@@ -150,7 +150,53 @@ ECO's row. The project's own checks on the same layout passed (clock slew
 antenna deck with no marker, the four-state run on the patched RTL, scan
 shift through 9 chains in 708 cycles, and the model check within 0.010 ns).
 
-4 Not checked
+4 Release-48
+============
+
+Release-48 ran ``make signoff`` in a fresh clone of ``1b4c1d7`` with an empty
+home folder at 8 threads, beside the locked limits, and was brought to
+``fedb882`` (records, a paragraph of the specification, the ECO's row in
+``runs/signoff.csv`` and ``--record`` on the ECO's sign-off line) before its
+ECO sign-off started. Release 1.3's stages gave release-47's final DEF, and
+the ECO stage gave eco1-11's record line for line and its DEF byte for byte.
+The two sign-off runs ended as follows.
+
+::
+
+   SIGNOFF OPEN crake_dth (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN crake_dth_eco1 (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+The ECO's figures against release 1.3 are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (release-47)
+     - Release 1.4 (release-48)
+   * - Power at the workload
+     - 114.21 mW
+     - 114.26 mW (goal 110.7 mW, open)
+   * - Standard-cell area
+     - 531,004 um2
+     - 532,517 um2
+   * - Placed cells
+     - 35,746
+     - 35,846
+   * - Cells added, removed, moved, resized; nets rerouted
+     -
+     - 100, 0, 0, 0; 207
+   * - Setup, hold (sign-off)
+     - +0.010 ns, +0.082 ns
+     - +0.010 ns, +0.081 ns
+   * - Port registers of clk from the mean (slow)
+     - 0.215 ns
+     - 0.183 ns (the polarity register)
+   * - Comparison with the RTL
+     - 16 of 12,960 points on random cycles
+     - 18 of 12,966 points on random cycles
+
+5 Not checked
 =============
 
 The signatures decide which cones are copied; only sign-off's equivalence
