@@ -24,7 +24,8 @@ The block needs the dither clock ``clk`` at 118 MHz on the north edge and the
 fabric clock ``fab_clk`` at 133 MHz on the west edge. Their periods and
 uncertainties are given in the Crake-DTH specification, section 12.1. The
 clocks are asynchronous to each other and no signal crosses between them, so
-the chip constraints can declare them as asynchronous groups. Each clock pin
+the chip constraints can declare them as asynchronous groups. Either domain
+works while the clock of the other is stopped. Each clock pin
 drives a trunk inside the block, and the block's clock latency is given in its
 Liberty view. In shift mode both clocks run at 25 MHz.
 
@@ -78,8 +79,9 @@ The block's budgets assume the external delays, drivers and loads given in the
 Crake-DTH specification, section 12.2, counted from the mean clock arrival at
 the port registers. The frame reader, the output channel and the two bus
 neighbours must keep to those delays, and the block meets its share inside.
-Each port has a register next to it inside the block, and outputs come
-straight from a register.
+Each port has a register next to it inside the block. Outputs come straight
+from a register, except that each bit of ``bp_out_data`` passes one polarity
+gate after its register (Crake-DTH specification, section 11).
 
 5 Obligations of the source
 ===========================
@@ -90,7 +92,8 @@ beat per clock on average. Its stalls, together with those of the receivers,
 must fit within the spare clocks of a subframe given in the Crake-DTH
 specification, section 5.4. The residues of one subframe must come back with
 the targets of the next, and the first subframe of a field is flagged in its
-configuration beat so that no residue is read.
+configuration beat so that no residue is read. The last subframe of a field
+must have a share of 0, because its residues are not read again.
 
 6 Obligations of the receivers
 ==============================
@@ -117,8 +120,9 @@ The block has nine scan chains. Chains 0 to 7 are clocked by ``clk`` and chain
 8 by ``fab_clk``, and no chain mixes clocks. In shift mode ``scan_en`` and
 ``test_mode`` are held at 1 and both clocks run at 25 MHz. With
 ``test_mode`` = 1 all clock gates inside the block are open and both reset
-synchronizers are bypassed, so the reset pins act directly. In functional mode
-``scan_en`` and ``test_mode`` must be held at 0.
+synchronizers are bypassed, so the reset pins act directly. The streams work
+in functional mode alone, in which ``scan_en`` and ``test_mode`` must be held
+at 0.
 
 9 Power
 =======
@@ -142,17 +146,21 @@ and 0.20% on VSS (release-42).
 10 Hand-off views
 =================
 
-The command ``make views`` builds the hand-off views from the final routed
-database into ``build/flow/final/views``. The views of release-42 come from a
-layout that the sign-off command passes (all 28 of its checks that apply), with
-setup met by +0.070 ns at the slow corner (Crake-DTH specification, section
-12.6). Every one of the project's own checks passes on it: the clock slew
-check, the trunk report (Crake-DTH specification, section 14), the TopMetal2
-check, the kit's antenna deck, the four-state simulation and the scan shift
-simulation. Each view is written in an OpenROAD session of its own, and
-each timing model in a session that holds one corner and reads that corner's
-own parasitics. The views are given in the following table, with the target of
-``make`` that rebuilds each one alone.
+The release handed over is release 1.4, built by release-48. Its views come
+from the ECO 1 layout, which ``make eco1`` builds on release 1.3's routed
+database and writes into ``build/eco1/flow/final/views``. The command
+``make views`` builds the same views of release 1.3 into
+``build/flow/final/views``. Release 1.4 is not signed off. On the ECO 1
+layout the sign-off command passes 30 checks and leaves its goals open on the
+power goal alone, at 114.26 mW against 110.7 mW. Setup is met by +0.010 ns
+at the slow corner and hold by +0.081 ns at the fast corner. Every one of the
+project's own checks passes on that layout: the clock slew check, the trunk
+report (Crake-DTH specification, section 14), the TopMetal2 check, the kit's
+antenna deck, the four-state simulation, the scan shift simulation and the
+model check below. Each view is written in an OpenROAD session of its own,
+and each timing model in a session that holds one corner and reads that
+corner's own parasitics. The views are given in the following table, with the
+target of ``make`` that rebuilds each one alone.
 
 +-------------+---------------------------------+-------------------+------------------------------------------+
 | View        | Files                           | Target            | Content                                  |
@@ -202,11 +210,13 @@ block's wire from the port. The driver's own delay into the pin's capacitance,
 with the derates of the corner, is left out, because the chip's timer adds it
 at the pin. The chip must therefore drive every input of the block with that
 cell (``set_driving_cell -lib_cell sg13g2_buf_4 -pin X``, as in the SDC) and
-time it with the grade's derates. Built from release-42's layout and timed in
-that way, the models give the block's own setup slack at slow and hold slack at
-fast within 3 ps at every data and scan port. The arcs do not follow the slew
-at the pin, so another driver at an input needs a margin of its own. The run
-record "Hand-off model check" gives these figures.
+time it with the grade's derates. Built from the ECO 1 layout of release-48
+and timed in that way, the models come within 10 ps of the block's own setup
+slack at slow and hold slack at fast at every compared port, the test and
+reset pins of the shift models included. The arcs do not follow the slew
+at the pin, so another driver at an input needs a margin of its own. The
+method is given in the run record "Hand-off model check" and the figure of
+release-48 in the run record "ECO 1: bit-plane polarity on release 1.3".
 
 The functional models give ``scan_en`` and ``test_mode`` no arcs, since
 functional mode holds them at 0, and ``scan_in`` none, since it is a false

@@ -193,7 +193,9 @@ in the following table, with the clamping that is applied to illegal values.
 | [41:32]              | Threshold T        | 0 to 1023                    | None needed                            |
 +----------------------+--------------------+------------------------------+----------------------------------------+
 | [49:48]              | Temporal share     | 0 for 0, 1 for 1/4, 2 for    | 3 becomes 2                            |
-|                      |                    | 1/2                          |                                        |
+|                      |                    | 1/2. 0 in the last subframe  |                                        |
+|                      |                    | of a field, whose residues   |                                        |
+|                      |                    | are discarded                |                                        |
 +----------------------+--------------------+------------------------------+----------------------------------------+
 | [56]                 | First subframe of  | 0 or 1. With 1 the incoming  | None needed                            |
 |                      | a field            | residues are read as 0       |                                        |
@@ -242,8 +244,8 @@ that edge. It is normally the configuration beat of the next subframe, which
 waits inside the engine. Ready rises again just after the edge that follows
 the transfer of the last residue and bit-plane beats of the subframe. The
 latencies from a pixel beat to its output beats, and from the last pixel beat
-of a subframe to the first of the next, are given in the Crake-DTH
-specification, section 3.5.
+of a subframe to the next beat accepted after its drain, are given in the
+Crake-DTH specification, section 3.5.
 
 The residue beat of word 0 has ``res_out_first`` = 1, and the bit-plane beat
 of group 0 has ``bp_out_first`` = 1. All other beats have the flag at 0.
@@ -272,7 +274,11 @@ count among its W words.
 
 A configuration beat that directly follows a configuration beat gives a
 subframe with W = 0. It sends no beat and no first flag, and the second
-configuration applies.
+configuration applies. ``pix_in_ready`` is then 0 for one cycle, from just
+after the edge that follows the second beat or, where that beat waited in the
+skid buffer, from just after the edge that follows the rise of ready at the
+end of the drain before it. Each further configuration beat of such a chain
+adds one more cycle of ready 0 in the same way.
 
 6 Fabric bus
 ============
@@ -358,6 +364,9 @@ With ``test_mode`` = 1 the synchronizers are bypassed. Each reset pin then
 acts directly on its domain, so the ports close at the same edge at which the
 logic enters reset.
 
+Test mode serves scan test alone. With ``test_mode`` = 1 the streams carry
+no beats, and only the port levels of this section are specified.
+
 8 Meetings on one address or resource
 =====================================
 
@@ -427,9 +436,11 @@ first read that either of the two limits above forbids, so at most four beats
 wait in each skid buffer and at most seven words in the gather register. The
 readies may rise again in either order or at the same edge, and each stream
 then resumes with its own next beat. Between the two streams the order of
-transfers is free. A bit-plane beat is transferred together with the residue
-beat of the last word of its group only while both readies are 1, and a
-receiver must not rely on it otherwise.
+transfers is free. While both readies are 1, a bit-plane beat is transferred
+together with the residue beat of the last word of its group, except the
+flushed last beat of a truncated subframe, which is transferred one edge after
+the residue beat of its last word. A receiver must not rely on this order
+otherwise.
 
 In all three cases the residue buffers then fill, the lanes stop when lane 0
 would overwrite a word that the collector has not read, and the target buffers
@@ -562,8 +573,8 @@ the following table, with the edges of sections 7.1 and 7.2.
 | First access after the release           | A pixel or configuration beat at F3 of clk is accepted, and a   |
 |                                          | fabric beat sampled at F2 of fab_clk is taken.                  |
 +------------------------------------------+-----------------------------------------------------------------+
-| Either reset in test mode                | The same outcome, with the ports closing and opening at the     |
-|                                          | same edges as the logic (section 7.3).                          |
+| Either reset in test mode                | The ports close and open at the same edges as the logic         |
+|                                          | (section 7.3). The streams carry no beats in test mode.         |
 +------------------------------------------+-----------------------------------------------------------------+
 | A pulse shorter than the minimum length  | Not allowed. Its outcome is not specified.                      |
 +------------------------------------------+-----------------------------------------------------------------+

@@ -285,13 +285,21 @@ clocks, and the others assume that the readies are 1.
 +------------------------------------------+----------------------------------------------+--------------------------+
 | Pixel beat transferred at edge a         | Its residue beat transferred                 | a + 25 at the earliest   |
 +------------------------------------------+----------------------------------------------+--------------------------+
-| Last pixel beat of a subframe at edge a  | Last residue and bit-plane beats transferred | a + 25                   |
+| Last pixel beat of a subframe at edge a  | Last residue beat, and a bit-plane beat that | a + 25                   |
+|                                          | closes a group of eight                      |                          |
 +------------------------------------------+----------------------------------------------+--------------------------+
-|                                          | First pixel beat of the next subframe        | a + 27                   |
+|                                          | Flushed last bit-plane beat of a truncated   | a + 26                   |
+|                                          | subframe                                     |                          |
++------------------------------------------+----------------------------------------------+--------------------------+
+|                                          | Next beat accepted after the drain           | a + 27, or a + 28 after  |
+|                                          |                                              | a flushed beat           |
 +------------------------------------------+----------------------------------------------+--------------------------+
 
 A bit-plane beat is transferred at the same edge as the residue beat of the
-last word of its group.
+last word of its group, except the flushed last beat of a truncated subframe,
+which is transferred one edge after the residue beat of its last word. For a
+subframe ended by a configuration beat at edge c, the figures count from
+a = c - 1.
 
 4 Memories
 ==========

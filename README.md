@@ -31,7 +31,8 @@ which adds only the run record, a paragraph of the specification, the ECO's
 row in `runs/signoff.csv` (from signoff-eco1-record on the same layout) and
 `--record` on the ECO's sign-off line of the Makefile, which the running make
 had already read. The ECO layout of release-48 equalled that of trial
-eco1-11 byte for byte (DEF).
+eco1-11 byte for byte (DEF). Later commits change only documents, records and
+this README, so every figure below is that of `fedb882`.
 
 For release 1.3's configuration the sign-off command ended with
 `SIGNOFF OPEN crake_dth (not signed off): 28 passed; open: goals`, the power
@@ -186,7 +187,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 | `make views` | The hand-off views in `build/flow/final/views`, one OpenROAD session each: GDS, abstract LEF, gate netlist with the scan chain list, CDL and Verilog netlists with every cell for LVS, SPEF per corner, SDC per mode, and a max and a min Liberty model for each mode and corner (`make view-NAME` rebuilds one; integration notes, section 10) |
 | `make signoff` | Rebuilds every stage that changed, the views and ECO 1, runs every check of `signoff` on release 1.3 and on ECO 1 (writing `runs/signoff.csv`), then the project's own checks (`make own-checks`: clock slew at every tree pin per corner and mode, trunk report, TopMetal2 rule, the kit's antenna deck on the GDS, four-state run, scan shift through every chain, and the Liberty models against the block within 10 ps, `scripts/model_check.sh`), and the power and area breakdown |
 | `make eco1-sources` | The copy of the sources in `build/eco1/src` with `eco/eco1.patch` applied and its cases written again from the patched model (`make eco1-patch` writes the patch back from an edited copy) |
-| `make eco1` | ECO 1 on release 1.3's final database: the patched copy synthesized, the changed cones found (`scripts/eco_cone.py`), the ECO stage (`flow/eco1.sh`), the final stage and the views, all in `build/eco1/flow` |
+| `make eco1` | ECO 1 on release 1.3's final database: the patched copy synthesized, the changed cones found (`scripts/eco_cone.py`), the ECO stage (`flow/eco1.sh`), the final stage and the views, all in `build/eco1/flow`, whose views in `build/eco1/flow/final/views` are those of release 1.4 (integration notes, section 10) |
 | `make breakdown` | Power at the workload, cells and area by kind and by unit, from sign-off's instance power table and the final database (`scripts/power_breakdown.tcl`), in the reports folder |
 | `tests/formal/run_proofs.sh` | The equivalence proofs of the two mutants that sign-off's draw leaves alive (`runs/mutant_proofs.rst`) |
 | `make picture`, `make layout-picture` | The placed and the routed layout as small pictures under `runs/` |
