@@ -302,11 +302,11 @@ bench:
 # ECO 1's sources are checked while the flow runs, which uses few threads.
 ci: eco1-sources
 	@rc=0; \
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff_rtl || rc=1; \
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants,faults -j $(NUM_CORES) --out build/signoff_rtl || rc=1; \
 	scripts/four_state_sim.sh rtl || rc=1; \
 	FOUR_STATE_DESIGN=$(ECO1)/design.json FOUR_STATE_DIR=$(ECO1)/checks/four_state scripts/four_state_sim.sh rtl || rc=1; \
 	mkdir -p build; \
-	( signoff run $(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	( signoff run $(ECO1_SIGNOFF) --only lock,design,bench,coverage,mutants,faults -j $(NUM_CORES) \
 	      --out build/signoff_eco1_rtl > build/ci_eco1_rtl.log 2>&1; echo $$? > build/ci_eco1_rtl.rc ) & \
 	$(MAKE) --no-print-directory flow || rc=1; \
 	wait; \

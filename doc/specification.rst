@@ -426,6 +426,22 @@ The enable drives the lane clock gates and the SRAM read enables ``B_REN`` and
 waits on ``B_DOUT``, which the macro holds while no read is issued, and the
 read-data register is gated with the rest of the lane.
 
+When the source pauses in RUN, the lanes go on advancing until lane 0 has
+read every written word, and then stop with the 19 words that lane 0 read
+last still in the lanes, since lane 3 writes the residue of a word 19 enabled
+clocks after lane 0 reads it (section 3.5). With both readies at 1, the
+engine has then sent the residue beat of every other word of the subframe and
+the bit-plane beat of every complete group of eight among them. At most 512
+words that lane 0 has written wait for the collector and at most 497 wait for
+lane 0, and both drain at one word per clock, so this state is reached once
+both readies have been 1 for 1,100 clocks of the pause, and it holds until
+the next beat.
+
+The pause bench (``tb/crake_dth_pause_tb.sv``) checks these counts after each
+pause. It holds the residue stream, the bit-plane stream or both until the
+lanes stop, and then pauses the source with between 1 and 496 words waiting
+for lane 0, or pauses it with no stream held.
+
 5.2 Input distributor
 ---------------------
 
@@ -1720,7 +1736,9 @@ memory. ECO 1 is a change of function on the finished layout and is separate
 from the ECO stage of the flow (section 17).
 
 Release 1.3 stays frozen, so its RTL, testbench, model, test cases and scripts
-are left as they are, and make still rebuilds its routed database. The RTL and
+are left as they are, and make still rebuilds its routed database. The pause
+bench of section 5.1 is not part of the patch and runs on both
+configurations. The RTL and
 test changes of ECO 1 are a patch in ``eco/``, which make applies with
 ``patch -p1`` to a copy of the sources in ``build/eco1/src``. The test cases
 of the copy are then written again from the patched model, because the

@@ -31,8 +31,11 @@ which adds only the run record, a paragraph of the specification, the ECO's
 row in `runs/signoff.csv` (from signoff-eco1-record on the same layout) and
 `--record` on the ECO's sign-off line of the Makefile, which the running make
 had already read. The ECO layout of release-48 equalled that of trial
-eco1-11 byte for byte (DEF). Later commits change only documents, records and
-this README, so every figure below is that of `fedb882`.
+eco1-11 byte for byte (DEF). Later commits change documents, records, this
+README and the tests around the locked testbench: the pause bench, the fault
+that it must catch, and the sign-off configurations and CI target that run
+them. None of these builds a part of the layout, so every layout and sign-off
+figure below is that of `fedb882`.
 
 For release 1.3's configuration the sign-off command ended with
 `SIGNOFF OPEN crake_dth (not signed off): 28 passed; open: goals`, the power
@@ -133,6 +136,15 @@ Other items that are not met, not run or weak:
   on 20,000 random cycles in release-47, and 18 of 12,966 in ECO 1's run.
   ECO 1's equivalence check with its patched synthesized netlist proved every
   register, output and macro input.
+- The testbench and its cases are locked, so the check that lane 0 runs dry
+  when the source pauses (specification, section 5.1) is a bench of its own,
+  `tb/crake_dth_pause_tb.sv`, with four runs. Sign-off runs such a bench for
+  coverage and mutants only, and not at a release, so its bench and gatesim
+  checks leave it out and it has not been run on a netlist. Sign-off reads a
+  failing run of it as an error, not as a fail, so the fault that it must
+  catch, `available_kept` in `rtl/crake_sequencer.sv` with its AND turned into
+  an OR (`tests/cases/fault_available_kept.patch`), is judged by the words
+  that sign-off's coverage check prints on the planted copy.
 - Design review case L6 stands: the lane's share-copy assertion can fire from
   a random start state before reset acts. Of the guards tried, one changed the
   synthesized netlist and one failed sign-off's rule on tool switches, so none
@@ -179,7 +191,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, coverage and mutants on the RTL and on ECO 1's patched copy, the four-state run on both, then synthesis through global placement with the floorplan check and the early sign-off run |
+| `make ci` | The test command: bench, coverage, mutants and the planted fault on the RTL and on ECO 1's patched copy, the four-state run on both, then synthesis through global placement with the floorplan check and the early sign-off run |
 | `make bench` | The testbench runs on the RTL, judged by `signoff` |
 | `make synth`, `make floorplan`, `make place` | Flow stages, each from the database of the stage before |
 | `make check-floorplan`, `make early` | Floorplan and scan settings check, early sign-off on the placed database |
@@ -200,9 +212,9 @@ their inputs' contents are unchanged.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Testbench, four-state bench and scan shift bench |
+| `tb/` | Testbench, pause bench, four-state bench and scan shift bench |
 | `model/` | Reference model of the arithmetic and stream formats |
-| `tests/cases/` | Generated bench inputs and expected results, with their generator |
+| `tests/cases/` | Generated bench inputs and expected results, with their generator, and the patch of the planted fault |
 | `tests/formal/` | Equivalence proofs of the surviving mutants |
 | `flow/` | Constraints by mode, grade set-up and the flow stages |
 | `scripts/` | The project's own checks, the model check of the Liberty views, the power and area breakdown, the layer RC fit and the generator of the power feed points |
