@@ -35,7 +35,13 @@ eco1-11 byte for byte (DEF). Later commits change documents, records, this
 README and the tests around the locked testbench: the pause bench, the fault
 that it must catch, and the sign-off configurations and CI target that run
 them. None of these builds a part of the layout, so every layout and sign-off
-figure below is that of `fedb882`.
+figure below is that of `fedb882`. Release-49 ran `make signoff` on commit
+`5e1a7e4`, which adds the pause bench, in a fresh clone with an empty home
+folder at 8 threads beside the locked limits, in 132 minutes. It gave
+release-48's figures in both configurations, left `runs/signoff.csv`
+unchanged and ended with SIGNOFF OPEN on the power goal alone (29 checks
+passed for release 1.3 and 30 for ECO 1, the planted fault caught in each).
+Every own check passed, and make signoff exited with 0.
 
 For release 1.3's configuration the sign-off command ended with
 `SIGNOFF OPEN crake_dth (not signed off): 28 passed; open: goals`, the power
