@@ -106,5 +106,5 @@ signoff-eco1-record,J+ECO1,as signoff-eco1-trial with --record: SIGNOFF OPEN on 
 ci-49,J+ECO1,clean CI run of commit fedb882 from a fresh clone with an empty HOME (.ci/run 960 s at 8 threads beside release-48): signoff lock design bench coverage mutants on release 1.3 and on ECO 1's patched copy (mutants 30 of 30 and 18 of 20 with release 1.3's two survivors) and the four-state runs passed; the early run and check_floorplan passed,place,,,,,,,,,,,25960,,eco1_polarity.rst
 release-48,J+ECO1,make signoff in a fresh clone of 1b4c1d7 (brought to fedb882 before the ECO's sign-off) with an empty HOME at 8 threads beside the locked limits: release 1.3 rebuilt with release-47's DEF and SIGNOFF OPEN (28 passed; power goal open at 114.21 mW); ECO 1 with eco1-11's DEF and SIGNOFF OPEN crake_dth_eco1 (30 passed; power goal open at 114.26 mW; ECO goals met: 100 cells added; 207 nets rerouted; 0.048 mW and 1513 um2),signoff,0.010,0.000,,,,0.081,,0,532517,,26235,35846,eco1_polarity.rst
 ci-50,J+ECO1,clean CI run of commit 0a858d5 (documents only) from a fresh clone with an empty HOME (.ci/run 859 s at 8 threads): design bench coverage mutants on release 1.3 and on ECO 1's patched copy and the four-state runs passed; the early run and check_floorplan passed; the lock check was not applicable in that clone and passed for both configurations when run alone in it afterwards,place,,,,,,,,,,,25960,,eco1_polarity.rst
-ci-51,J+ECO1,clean CI run of commit 5e1a7e4 (pause bench and planted fault) from a fresh clone with an empty HOME (.ci/run 931 s at 8 threads beside release-49): lock design bench coverage mutants and faults on release 1.3 and on ECO 1's patched copy passed (mutants 30 of 30 and 18 of 20 with release 1.3's two survivors; the planted fault caught in both); the four-state runs, the early run and check_floorplan passed,place,,,,,,,,,,,25960,,
+ci-51,J+ECO1,clean CI run of commit 5e1a7e4 (pause bench and planted fault) from a fresh clone with an empty HOME (.ci/run 931 s at 8 threads beside release-49): lock design bench coverage mutants and faults on release 1.3 and on ECO 1's patched copy passed (mutants 30 of 30 and 18 of 20 with release 1.3's two survivors; the planted fault caught in both) as did the four-state runs; the early run and check_floorplan passed,place,,,,,,,,,,,25960,,
 release-49,J+ECO1,make signoff in a fresh clone of 5e1a7e4 (pause bench and planted fault) with an empty HOME at 8 threads beside the locked limits (132 min): release 1.3 SIGNOFF OPEN (29 passed with faults; power goal open at 114.21 mW) and ECO 1 SIGNOFF OPEN crake_dth_eco1 (30 passed with faults; power goal open at 114.26 mW); figures equal to release-48 and runs/signoff.csv unchanged; every own check passed,signoff,0.010,0.000,,,,0.081,,0,532517,,26235,35846,eco1_polarity.rst
